@@ -19,18 +19,18 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================  =====  =====================================================
-port              dir    use
-================  =====  =====================================================
-``clk_core``      in     core clock, 1.176 ns (850 MHz)
-``clk_fabric``    in     AHB-Lite clock, 2.0 ns (500 MHz), asynchronous
-``rst_core_n``    in     core reset, active low, asserted asynchronously
-``rst_fabric_n``  in     HRESETn, active low, released in step with ``clk_fabric``
-``scan_in[23:0]`` in     scan chain inputs, 24 chains
-``scan_out[23:0]`` out   scan chain outputs
-``scan_en``       in     scan shift enable
-``scan_mode``     in     test mode; holds the synchronized resets inactive
-================  =====  =====================================================
+==================  =====  =======================================================
+port                dir    use
+==================  =====  =======================================================
+``clk_core``        in     core clock, 1.176 ns (850 MHz)
+``clk_fabric``      in     AHB-Lite clock, 2.0 ns (500 MHz), asynchronous
+``rst_core_n``      in     core reset, active low, asserted asynchronously
+``rst_fabric_n``    in     HRESETn, active low, released in step with ``clk_fabric``
+``scan_in[23:0]``   in     scan chain inputs, 24 chains
+``scan_out[23:0]``  out    scan chain outputs
+``scan_en``         in     scan shift enable
+``scan_mode``       in     test mode, holds the synchronized resets inactive
+==================  =====  =======================================================
 
 Ingress (north edge), ``clk_core``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,12 +116,21 @@ offset   name        access  fields
 0x04     CTRL        WO      bit 0 START; reads 0
 0x08     CONFIG      RW      bits 6:0 ENC_ROWS (0 to 64), bits 31:16 QBLOCKS
 0x0C     STATUS      RO/W1C  see below
-0x10     STALLS      RO      core cycles of the current or last run in which ``ing_valid`` was high and ``ing_ready`` low, saturating
-0x14     BLOCKS      RO      query blocks absorbed in the current or last run
+0x10     STALLS      RO      core cycles of the current or last run (load, run and drain) in which ``ing_valid`` was high and ``ing_ready`` low, saturating
+0x14     BLOCKS      RO      query blocks absorbed (beats with ``ing_last`` taken) in the current or last run
 =======  ==========  ======  ===================================================
 
-Other offsets read 0 and ignore writes, with an OKAY response. CONFIG bits
-15:7 read 0, and an ENC_ROWS above 64 is taken as 64.
+Other offsets read 0 and ignore writes, with an OKAY response. CONFIG reads
+back the value written, with bits 15:7 as 0. An ENC_ROWS above 64 is taken as
+64 when a run starts. STALLS and BLOCKS are cleared when a run starts and by a
+core reset.
+
+Reads of ID, CONFIG, STATUS and unused offsets, and writes of CONFIG, STATUS
+and unused offsets, complete without wait states. A CTRL write may take wait
+states, and with START = 0 it does nothing and ends with OKAY. START and the
+reads of STALLS and BLOCKS pass to the core domain and complete after its
+acknowledge. Each of these ends with an ERROR response when the core domain is
+in reset, whether the reset comes before the access or while it waits.
 
 STATUS:
 
@@ -149,8 +158,9 @@ Run
 3. Run: for each of the QBLOCKS query blocks the tile sends one broadcast pass
    of 512 beats on ``bc_``, and takes that block's 512 ingress beats, the last
    with ``ing_last``. Broadcast passes follow each other as ``bc_ready``
-   allows and do not wait for ingress. With QBLOCKS = 0 the run phase ends at
-   once.
+   allows and do not wait for ingress. After the last block's ``ing_last``
+   beat, ``ing_ready`` stays low until the next run. With QBLOCKS = 0 the run
+   phase ends at once.
 4. Drain: after the last query block's ``ing_last`` beat has been added into
    the accumulators, the tile sends 512 drain beats and clears the
    accumulators.
@@ -168,7 +178,6 @@ IEEE gives them. The drain rounds each sum to BF16, to nearest even, keeps
 infinities and maps a NaN to 0x7FC0.
 
 START while a run is in progress sets CMD_ERROR and is otherwise ignored.
-START while the core domain is in reset gets an ERROR response.
 
 Resets
 ------
@@ -176,6 +185,7 @@ Resets
 While a domain is in reset its ports accept nothing: ``ing_ready``,
 ``kvl_tready``, ``bc_valid`` and ``drn_tvalid`` fall as soon as
 ``rst_core_n`` falls, and stay low until the core's clearing is over. A core
-reset ends a run and loses the loaded K and V. A fabric reset alone leaves a
-run going to its end. The minimum length of each reset is given in the
-specification.
+reset alone ends a run and loses the loaded K and V. PHASE then reads idle,
+while CONFIG and the sticky bits keep their values and no sticky bit is set. A
+fabric reset alone clears CONFIG and the sticky bits and leaves a run going to
+its end. The minimum length of each reset is given in the specification.

@@ -1,6 +1,282 @@
 Specification of the tile
 =========================
 
+The tile ``xab_tile`` holds one 64-row block of the shared encoder memory for
+the cross-attention backward pass. It keeps the block's K and V in BF16 and
+broadcasts them to the compute engines once for every decoder query block,
+adds the FP32 dK and dV partials that the engines send back into SRAM
+accumulators, and at block end drains the sums as BF16. The tile has two
+levels: the slice ``xab_slice``, hardened once and placed four times, and the
+top ``xab_tile`` with the ingress band, the K/V buffer, the egress band and the
+AHB-Lite register file. The ports and registers are given in *Interface of the
+tile*. The reference model (``model/xab_model.py``) follows the data and
+arithmetic rules of this specification bit for bit.
+
+Data flow
+---------
+
+Run phases
+~~~~~~~~~~
+
+You start a run by writing CONFIG and then CTRL.START. The run passes through
+four phases, which STATUS.PHASE shows in Gray code.
+
+=======  ====  ==============================================================  =================
+phase    code  what happens                                                    beats
+=======  ====  ==============================================================  =================
+load     00    K then V arrive on ``kvl_`` and are written to the K/V buffer   512
+run      01    one broadcast pass on ``bc_`` for each query block, while       512 a pass and
+               the engines send that block's partials on ``ing_``              512 a query block
+drain    11    each slice reads its rows, rounds them to BF16 and clears       512
+               them, and the egress band sends them on ``drn_``
+idle     10    STATUS.DONE is set, and the tile waits for the next START
+=======  ====  ==============================================================  =================
+
+Every run begins with a load, so you send K and V again for each run. After
+the final block's ``ing_last`` beat ``ing_ready`` stays low until the next run,
+so a beat after the final block is never taken. Every phase lasts at least
+four core cycles, so the fabric domain sees each phase code that the core holds
+(see `Clock-domain crossings`_).
+
+Ingress beats and padding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ingress beat carries the partials of one kind (``ing_kind``, 0 dK, 1 dV) for
+four key rows 4j to 4j+3 (``ing_row_block`` j) and eight head elements 8g to
+8g+7 (``ing_group`` g). Row 4j+q lies at ``ing_data[256q +: 256]`` and element
+8g+e of it at bits ``32e +: 32`` within. Global row 4j+q belongs to slice q as
+its local row j, so every beat gives each slice one quarter with the same
+(kind, j, g). This triple is the beat's tag.
+
+A query block is 64 rows x 128 elements x 2 kinds = 16,384 partials, which is
+512 beats, one for each tag. The engines may send a block's beats in any order,
+and ``ing_last`` marks the block's last beat. The tile does not check that a
+block carries each tag once. It adds every partial that it takes and counts a
+query block at each beat with ``ing_last``.
+
+A row at or past the ENC_ROWS captured at START (0 to 64) is padding. Its
+quarter is dropped in the ingress band and never reaches a slice. A beat whose
+four rows are all padding is taken without touching any slice, and it still
+ends its query block when it carries ``ing_last``.
+
+K/V buffer and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A load beat holds 32 BF16 elements. Beat b of the load carries elements
+32(b mod 4) to 32(b mod 4)+31 of row (b mod 256)/4, of K for b below 256 and of
+V from 256 on. The K/V buffer is eight 256x128 SRAMs in four pairs. Pair s
+(``u_k<s>`` and ``u_v<s>``) holds bits ``[128s +: 128]`` of every beat, K in
+``u_k<s>`` and V in ``u_v<s>``, at address b mod 256. A broadcast pass reads
+the buffer in load order and sends the same 512 beats, with ``bc_kind`` 1 from
+beat 256 on and ``bc_last`` on beat 511. Passes follow each other as
+``bc_ready`` allows and do not wait for ingress.
+
+Drain
+~~~~~
+
+Drain beat 256k + 16j + g carries kind k, rows 4j to 4j+3 and elements 8g to
+8g+7, with row 4j+q element 8g+e at ``drn_tdata[128q + 16e +: 16]``. Slice q
+supplies bits ``[128q +: 128]`` of every beat. A padded row reads as zero.
+``drn_tlast`` is set on beat 511. Behind the drain every accumulator is +0, so
+the next run starts from zero.
+
+Arithmetic
+----------
+
+Every accumulator, one for each kind, row and element, starts a run at +0 and
+adds its partials in the order of their ingress beats:
+sum = ((+0 + p1) + p2) + ... + pn. Each addition follows IEEE 754 binary32
+with round to nearest, ties to even, except that subnormal numbers are flushed
+to zero and every NaN result is the canonical quiet NaN.
+
+FP32 addition:
+
+=================================================  ==================================
+operands a and b                                   result
+=================================================  ==================================
+either is a NaN, of any sign or payload            0x7FC00000
++inf and -inf                                      0x7FC00000
+one infinity, or two of the same sign              that infinity
+a subnormal operand                                taken as a zero of its own sign
+exact sum zero, both operands -0                   -0 (0x80000000)
+exact sum zero otherwise, including x + (-x)       +0 (0x00000000)
+exact sum nonzero, magnitude below 2^-126          zero of the sum's sign
+rounded magnitude 2^128 or more                    infinity of the sum's sign
+any other                                          exact sum rounded to nearest even
+=================================================  ==================================
+
+A nonzero sum below 2^-126 is always exact in an addition, so it makes no
+difference whether the flush is decided before or after rounding. An
+accumulator never holds a subnormal.
+
+BF16 conversion in the drain:
+
+=====================  ======================================================
+FP32 value x           BF16 result
+=====================  ======================================================
+a NaN                  0x7FC0
+any other value        bits 31:16 of x + 0x7FFF + x[16]
+=====================  ======================================================
+
+The second row rounds to nearest, ties to even. It keeps zeros and infinities
+as they are, and a finite value whose magnitude bits are 0x7F7F8000 or more
+becomes an infinity of its sign. A subnormal is rounded like any other pattern
+and is not flushed, which the drain never shows because no accumulator holds
+one.
+
+``tests/cases/fp32_add.hex`` holds 256 addition vectors (a, b, sum) and
+``tests/cases/bf16_round.hex`` 256 conversion pairs, both written by the model
+and covering every row of the two tables.
+
+Slice
+-----
+
+Banks and map
+~~~~~~~~~~~~~
+
+Each slice holds 16 rows x 128 elements x 2 kinds x 32 bits = 131,072 bits in
+eight single-port ``fakeram_256x64`` banks (``u_bank0`` to ``u_bank7``). A
+64-bit word holds two accumulators, element 2p in bits 31:0 and element 2p+1 in
+bits 63:32. A quarter of 8 elements is four words, so full rate needs four
+reads and four writes every cycle, which is all eight banks.
+
+The banks form two groups of four, A (banks 0 to 3) and B (banks 4 to 7). Word
+p of tag (k, j, g) lies in
+
+* group s = g[0] xor j[0] xor k,
+* bank 4s + p,
+* address {k, j[3:0], g[3:1]}.
+
+The map is one to one over the 2,048 words. The two tags g = 2m and g = 2m+1
+of one kind and row share an address but lie in opposite groups. A stream in
+the order kind, j, g changes group on every beat except the first of each row.
+
+Pipeline
+~~~~~~~~
+
+Cycle 0 is the cycle in which a quarter sits in the slice input register.
+
+=====  ==================================================================
+cycle  stage
+=====  ==================================================================
+0      input register, then the input queue (data stored beside the lanes)
+1      issue decision, at the earliest
+2      bank command registers beside each bank drive address, ce and we:
+       read of the four banks of group s
+3      SRAM data out, adder stage 1 (align)
+4      adder stage 2 (add, leading-zero count)
+5      adder stage 3 (normalize, round)
+6      write data register
+7      write of the same four banks
+=====  ==================================================================
+
+A beat decided in cycle c reads in c+1 and writes in c+6. Read to write is
+L = 5 cycles. Because L is odd, a stream that alternates groups keeps both
+groups busy every cycle, one reading while the other writes:
+
+=========  ===========  ===========
+cycle      group A      group B
+=========  ===========  ===========
+c+1        read d0
+c+2                     read d1
+c+6        write d0     read d5
+c+7        read d6      write d1
+=========  ===========  ===========
+
+Here beat dn is decided in cycle c+n, group A for even n. Entry to write is
+seven cycles, within the bound of eight, so the adder has exactly three
+stages.
+
+Issue rule
+~~~~~~~~~~
+
+The issue window is the four oldest entries of the input queue. In each cycle
+the scheduler issues the oldest beat of the window that has no conflict, and
+at most one beat. A waiting beat w conflicts in decision cycle c when
+
+1. a beat of w's group was decided in cycle c-5, since that beat writes in
+   c+1 while w would read,
+2. w's tag equals the tag of a beat decided in cycles c-5 to c-1 (the
+   in-flight table), since w would read before that beat's write, or
+3. w's tag equals the tag of an older waiting beat.
+
+The comparisons use the full tag {k, j, g}, never the bank address alone,
+which g = 2m and g = 2m+1 share in opposite groups. The in-flight table holds
+five entries of a valid bit and a tag, shifted every cycle, and its oldest
+entry gives the busy group of rule 1. A cycle without an issue shifts in an
+invalid entry and leaves both groups free five cycles later.
+
+Younger beats may pass older ones, but two beats with one tag never change
+order. A beat with the tag of a beat decided in cycle c reads in c+7 at the
+earliest, one cycle after that write. Every accumulator therefore adds its
+partials in arrival order, and the sums do not depend on the issue order.
+
+.. admonition:: Pending: wait of the oldest beat in A0
+
+   In A0 younger beats can pass the oldest waiting beat several times. This
+   paragraph gives the bound on that wait that the cycle-level pipeline model
+   finds, and the beat sequence that reaches it.
+
+Input queue and ready loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ing_ready`` comes from a flop, so the tile learns that a slice queue is full
+only after the beats already on their way have arrived. The tile therefore
+counts credits. It holds one counter for each slice, spends a credit for each
+quarter that it sends to the slice and regains one for each ``in_credit``
+pulse. ``ing_ready`` is high only while every slice has a credit left after the
+quarters already taken, so every quarter that the tile takes has a place in its
+slice's queue. A slice that receives no quarter of a beat, because its row is
+padding, keeps its credit.
+
+A credit makes one round trip: the slice issues a beat and pulses
+``in_credit``, the tile's counter rises, the ``ing_ready`` flop rises, a beat
+is taken, and its quarter passes the pin register, the quarter register and the
+slice input register into the queue. The queue holds
+``xab_pkg::SLICE_QUEUE_DEPTH`` entries, which must cover that round trip plus
+the issue window, or a conflict-free stream with ``ing_valid`` held high runs
+below one beat a cycle.
+
+.. admonition:: Pending: ready loop count
+
+   This paragraph gives the loop cycle by cycle from an issue decision to the
+   next beat that the freed entry takes, its length in cycles, and the queue
+   depth that follows from it. The testbench checks the count with an
+   assertion on queue occupancy.
+
+Clearing and drain
+~~~~~~~~~~~~~~~~~~
+
+After reset each slice writes zero to all 256 words of all eight banks in
+parallel, which takes 256 cycles, and then returns its queue credits one a
+cycle. No core port of the tile takes a transfer before every slice has done
+so.
+
+The drain uses the same scheduler rules. On ``ctl_drain_start`` the slice
+issues one drain read for each of its 512 quarter words, in the order kind,
+j, g. Like a beat, a drain read decided in cycle c reads the four banks of its
+group in c+1 and writes zero back into them in c+6. The read data is rounded to
+BF16 and sent as one ``dr_valid`` beat, zero for a row whose ``ctl_row_valid``
+bit is clear.
+
+A word read by the drain is gone, so a drain read issues only against a drain
+credit. The slice starts with ``xab_pkg::DRAIN_CREDITS`` (8) credits, spends
+one for each drain read and regains one for each ``dr_credit`` pulse. The
+tile's drain FIFO for the slice has as many entries, and it frees one when the
+merged beat that holds it enters the ``drn_`` output stage. When ``drn_tready``
+falls, the slice stops reading once its credits are spent, and every word
+already read has a place at any FIFO depth. The depth of 8 only sets how far
+the drain runs ahead of ``drn_tready``.
+
+Adder lanes
+~~~~~~~~~~~
+
+The slice has eight FP32 adder lanes (``xab_pkg::ADDER_LANES``), one for each
+element of a quarter, in four lane pairs. Lane pair p stands beside banks p and
+4+p. The requirements accept four to eight lanes with the cycle figures
+scaling inversely. The testbench prints the lane count with its figures (see
+`Throughput`_).
+
 Slice boundary
 --------------
 
@@ -49,3 +325,489 @@ Drain. On ``ctl_drain_start`` the slice reads its 512 quarter words in the order
 kind, j, g, sends each as one ``dr_valid`` beat (zero for a row whose
 ``ctl_row_valid`` bit is clear), and writes zero back into every word it read.
 ``ctl_idle`` rises when the last zero is written.
+
+Top
+---
+
+===============  ==============================================================
+unit             function
+===============  ==============================================================
+ingress band     pin register for all 1,035 ingress inputs, padding filter,
+                 quarter register above each slice, credit counters,
+                 ``ing_ready`` from a flop, stall and block events
+K/V buffer       eight ``fakeram_256x128`` in four pairs (``u_k<s>``, ``u_v<s>``)
+egress band      K/V load register, broadcast read and output stage, a drain
+                 FIFO for each slice, merge of four 128-bit slice beats,
+                 AXI4-Stream output stage
+control          run phases, run registers (ENC_ROWS and QBLOCKS as captured
+                 at START), drain start, status events, STALLS and BLOCKS
+                 counters, all in the core domain
+register file    AHB-Lite slave and registers, fabric domain
+crossings        request and acknowledge bridge, pulse synchronizers,
+                 two-stage synchronizers, core reset synchronizer
+===============  ==============================================================
+
+Every output port comes from a flop and every input port goes to a flop. SRAMs,
+clock gates and synchronizers stand behind wrappers (``xab_sram_256x64``,
+``xab_sram_256x128``, ``xab_clock_gate``, ``xab_sync_bit``,
+``xab_pulse_sync``, ``xab_reset_sync``).
+
+Control sequencing
+~~~~~~~~~~~~~~~~~~
+
+START copies the whole CONFIG into the core's run registers in one bridge
+transfer. ENC_ROWS above 64 is taken as 64 at that point, while CONFIG reads
+back the value that you wrote. A CONFIG write during a run changes nothing
+until the next START. The core clears STALLS and BLOCKS when it starts a run.
+
+The run phase ends when QBLOCKS broadcast passes have been sent and QBLOCKS
+beats with ``ing_last`` have been taken, and PHASE then reads drain. Control
+pulses ``ctl_drain_start`` to all four slices in one cycle, and only in a cycle
+in which all of these hold:
+
+1. The last beat with ``ing_last`` has left the ingress pipeline, that is the
+   pin register and the four quarter registers.
+2. Every slice credit counter is back at ``xab_pkg::SLICE_QUEUE_DEPTH``.
+3. Every slice reports ``ctl_idle``.
+
+Condition 3 is what puts the final partial into the drain. A credit comes back
+when its beat issues, six cycles before that beat writes, while ``ctl_idle``
+has fallen before the credit arrives and stays low until the write. The drain
+phase ends when the 512th beat has been taken on ``drn_`` and every slice
+reports ``ctl_idle`` again. PHASE then becomes idle and DONE is set.
+
+STALLS counts the core cycles of the load, run and drain phases in which
+``ing_valid`` is high and ``ing_ready`` low, saturating at 0xFFFFFFFF. BLOCKS
+counts the beats with ``ing_last`` taken in the run.
+
+Bridge and AHB-Lite responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads of ID, CONFIG, STATUS and of unused offsets, and writes of CONFIG, STATUS
+and of unused offsets, complete with OKAY and no wait state. HWDATA arrives
+only in the data phase, so every CTRL write holds HREADYOUT low until its START
+bit is known, and one with START = 0 then ends with OKAY and does nothing. A
+START write and a read of STALLS or BLOCKS are bridge accesses. They hold
+HREADYOUT low until the core's acknowledge returns. A counter read returns a
+snapshot that the core takes in one cycle, so its value neither tears nor
+misses an event.
+
+The fabric domain sees the core in reset through its own copy of the core
+reset, which STATUS.CORE_RESET shows. Every bridge access that is waiting when
+that copy asserts, and every new one while it is asserted, ends with a
+two-cycle ERROR response, so a core reset never holds the bus.
+
+=====================  ==========================  ==========================================
+access                 core as the fabric sees it  outcome
+=====================  ==========================  ==========================================
+START                  out of reset, idle          OKAY, the run starts with the new CONFIG
+START                  out of reset, not idle      OKAY, CMD_ERROR set, the run goes on
+STALLS or BLOCKS read  out of reset                OKAY with the snapshot
+any bridge access      in reset, or enters reset   ERROR
+                       while the access waits
+=====================  ==========================  ==========================================
+
+A START that ends with ERROR may have reached the core before its reset. It
+leaves nothing behind, because the core reset ends any run. Wait until
+CORE_RESET reads 0 and write START again.
+
+Status events
+~~~~~~~~~~~~~
+
+DONE and CMD_ERROR cross from the core as toggle events. The core-side toggles
+and their fabric-side synchronizer and edge stages are cleared only by the
+fabric reset, in the core domain through the fabric reset's synchronized copy.
+They keep their values through a core reset alone, so a core reset neither
+sets a sticky bit nor loses one that has already crossed. A write of 1 to a
+sticky bit clears it, unless an event sets it in the same fabric cycle, and
+then the set wins. An event that occurs while the fabric reset or its copy is
+asserted is lost.
+
+Throughput
+----------
+
+A query block is measured from its first to its last ingress handshake,
+inclusive. The testbench measures two runs and prints the figures below. The
+requirement is scaled to eight lanes as cycles x ``adder_lanes`` / 8.
+
+================================  ====================================  ======
+figure                            run                                   limit
+================================  ====================================  ======
+``sustained_block_cycles``        sustained workload, largest block     640
+``conflict_free_block_cycles``    conflict-free run                     512
+``adder_lanes``                   lane count of the slice               4 to 8
+================================  ====================================  ======
+
+Sustained workload. CONFIG holds ENC_ROWS = 50 and QBLOCKS = 3. Each query
+block comes from four engine streams. Engine e sends the beats of the row
+blocks j with j mod 4 = e, in the order kind, j, g with g fastest, 128 beats
+in all. In each cycle a random arbiter picks one engine that still has beats
+for the block, and it picks again only after that beat has been taken.
+``ing_valid`` stays high until the block's 512 beats are sent, ``ing_last`` is
+set on the block's last beat, and the next block follows in the next cycle.
+``bc_ready`` and ``drn_tready`` are low in a random 25% of cycles. With
+ENC_ROWS = 50, rows 50 and 51 of row block 12 and all of row blocks 13 to 15
+are padding. This run also gives the switching activity for power.
+
+Conflict-free run. CONFIG holds ENC_ROWS = 64, ``ing_valid`` is held high and
+there is no back-pressure. Beat i of each block has the bank group i mod 2.
+Within kind k and row block j the beats run through g = n xor (j[0] xor k) for
+n = 0 to 15, which keeps the alternation across rows, kinds and blocks. A block
+takes 512 cycles.
+
+Clocks and modes
+----------------
+
+============  ================  ==================================  =======
+clock         port              func                                shift
+============  ================  ==================================  =======
+clk_core      ``clk_core``      1.176 ns (850 MHz)                  10 ns
+clk_fabric    ``clk_fabric``    2.0 ns (500 MHz), asynchronous      10 ns
+============  ================  ==================================  =======
+
+========  ===========  =============  =============================================
+mode      ``scan_en``  ``scan_mode``  use
+========  ===========  =============  =============================================
+func      0            0              operation
+shift     1            1              scan shift at 100 MHz, resets held inactive
+========  ===========  =============  =============================================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF, in both modes, with
+5% OCV and a clock uncertainty of 35 ps for setup and 8 ps for hold on every
+clock. In shift, case analysis holds ``scan_en`` and ``scan_mode`` at 1.
+
+The ports are timed against the budgets below. Each figure is the part of the
+clock period spent outside the tile, by the sender before an input pin or by
+the receiver after an output pin.
+
+==========  ===========  ==========  ==========  ============  ==========
+ports       clock        input       output      driver        load
+==========  ===========  ==========  ==========  ============  ==========
+``ing_``    clk_core     600 ps      600 ps      BUFx2         10 fF
+``kvl_``    clk_core     470 ps      470 ps      BUFx2         5 fF
+``drn_``    clk_core     470 ps      470 ps      BUFx2         5 fF
+``bc_``     clk_core     530 ps      530 ps      BUFx2         5 fF
+``ahb_``    clk_fabric   900 ps      900 ps      BUFx2         5 fF
+``scan_``   shift        40%         40%         BUFx2         5 fF
+==========  ===========  ==========  ==========  ============  ==========
+
+``clk_core`` enters on the west edge. The top's clock tree drives the bands and
+the ``clk_core`` pin of each slice, and it is balanced against each slice's own
+insertion delay as its timing model gives it. ``clk_fabric`` serves only the
+register file and the fabric side of the crossings at the west end of the
+north band. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``xab_clock_gate``,
+with the test enable from ``scan_en``. Every clock-gate enable is forced on
+while its domain is in reset, so that gated flops see the reset.
+
+SLVT cells make up at most 28% of the cells at each level.
+
+Resets
+------
+
+``rst_core_n`` asserts asynchronously and is released through a two-stage
+synchronizer (``xab_reset_sync``) in the core domain. ``rst_fabric_n`` is
+HRESETn, already released in step with ``clk_fabric``, and the fabric domain
+uses it directly as a timed synchronous reset, so an AHB transfer in the first
+cycle after it rises is taken. Each reset is also synchronized into the other
+domain as a copy. The core reset's copy clears the fabric side of the bridge.
+The fabric reset's copy clears the core side of the bridge and the core event
+toggles. Neither copy touches a run register, a counter or a register of the
+other domain. Logic behind both resets uses synchronous reset, because the
+kit's scan flops have none. Only the reset synchronizer flops have an
+asynchronous reset. ``scan_mode`` holds the synchronized resets inactive.
+
+``ing_ready``, ``kvl_tready``, ``bc_valid`` and ``drn_tvalid`` are gated by the
+core reset synchronizer's output after their flops. They fall as soon as
+``rst_core_n`` falls, not at the next edge, and stay low until every slice has
+finished clearing.
+
+===================  ====================================  ======================================
+state                core reset alone                      fabric reset alone
+===================  ====================================  ======================================
+run                  ended, PHASE reads idle               goes on to its end
+K/V buffer           lost, the next run loads it again     kept
+accumulators         cleared by the sweep                  kept
+run registers        cleared                               kept
+STALLS, BLOCKS       cleared, reads end with ERROR         kept
+                     while in reset
+CONFIG               kept                                  0
+DONE, CMD_ERROR      kept, no event made                   0
+event toggles        kept                                  cleared on both sides
+bridge               core side cleared, fabric side        fabric side cleared, core side
+                     cleared by the copy, waiting access   cleared by the copy
+                     ends with ERROR
+core ports           no transfer until clearing is over    unaffected
+AHB-Lite             register accesses work, bridge        no transfer while in reset
+                     accesses end with ERROR
+===================  ====================================  ======================================
+
+The fabric reset sets the PHASE synchronizer stages to idle, so PHASE may read
+idle for up to three fabric cycles after a fabric reset ends, and shows the
+core's phase from then on. When both resets are asserted, the tile comes out
+as from power-up.
+
+A fabric reset must last long enough for its copy to clear the core toggles
+and for that value to reach the fabric stages again before it ends, or a
+cleared toggle would read as an event. A core reset must last long enough for
+the fabric domain to see it, so that a waiting bridge access ends.
+
+.. admonition:: Pending: minimum reset lengths
+
+   This paragraph gives the minimum length of ``rst_core_n`` and of
+   ``rst_fabric_n`` in ns, in each mode, derived from both synchronizers, the
+   bridge, the event toggles and the slowest clock of the mode. The reset
+   runs of the testbench use these lengths.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - signal
+     - direction
+     - method
+   * - START and CONFIG, 24 bits
+     - fabric to core
+     - bridge: the fabric holds the command and CONFIG in a register and
+       toggles a request, the core takes them after a two-stage synchronizer
+       and toggles an acknowledge back
+   * - STALLS and BLOCKS, 48 bits
+     - core to fabric
+     - bridge: a read request, a snapshot register in the core, an
+       acknowledge back
+   * - DONE, CMD_ERROR, and PAD_DROP in B0
+     - core to fabric
+     - toggle pulse synchronizer, one for each event
+   * - PHASE, 2 bits
+     - core to fabric
+     - two-stage synchronizer for each bit, Gray coded
+   * - core reset copy
+     - core to fabric
+     - two-stage synchronizer, shown as CORE_RESET
+   * - fabric reset copy
+     - fabric to core
+     - two-stage synchronizer
+   * - ``rst_core_n``
+     - pin to core
+     - asynchronous assert, two-stage release
+
+Bridge data stays stable from before the request toggles until after the
+acknowledge returns, so it is sampled only while it holds. PHASE changes one bit
+at a time, and because every phase lasts at least four core cycles the fabric
+reads either the old or the new code. A synchronizer's first stage feeds
+only its second stage.
+
+Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of
+one period of the destination clock and has ``set_false_path -hold``. There are
+no clock groups and no multicycle paths. The crossing check of the sign-off
+covers every path in this table.
+
+Floorplan
+---------
+
+The floorplan follows the data. Every wide bus runs straight north to south in
+its own column, and no bus crosses another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - region
+     - contents
+   * - north band, 18 um
+     - ingress pins and pin registers over the full width, quarter registers
+       above each slice, register file, crossings and control at the west end
+   * - slice row
+     - slices 0 to 3 from west to east, all R0, with 4 um channels
+   * - south band, 96 um
+     - K/V pair s under slice s, the two SRAMs facing each other across a 6 um
+       logic channel (the west one MY), egress registers in a 12 um strip
+       along the south edge
+
+Inside a slice the eight banks stand in one column on the west side, abutted
+and mirrored (MY), so that their M4 pins face the logic strip on the east.
+From north to south they are A0, B0, A1, B1, A2, B2, A3, B3 (``u_bank0``,
+``u_bank4``, ``u_bank1``, ``u_bank5``, ``u_bank2``, ``u_bank6``, ``u_bank3``,
+``u_bank7``), so banks p and 4+p stand next to lane pair p. The scheduler and
+the window tags sit at the north end beside the ``in_`` pins, and the drain
+register at the south end beside the ``dr_`` pins. The slice pins are on its
+north edge, except ``dr_`` on the south edge. The slices route on M1 to M6 and
+the top on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - pins
+     - edge
+     - place
+   * - ``ing_data``
+     - north
+     - ``[256q +: 256]`` above slice q
+   * - other ``ing_`` pins
+     - north
+     - middle of the edge, between slices 1 and 2
+   * - ``kvl_tdata``, ``bc_data``, ``drn_tdata``
+     - south
+     - ``[128s +: 128]`` under column s
+   * - other ``kvl_``, ``bc_`` and ``drn_`` pins
+     - south
+     - middle of the edge
+   * - ``ahb_``, clocks, resets, ``scan_``
+     - west
+     - north end of the edge, beside the register file
+
+Sizes
+~~~~~
+
+A cell is about 0.14 um2 on average. Slice utilization is the standard-cell
+area (logic, buffers, clock tree, spares and taps, no fill or decap) over the
+core area less the SRAM area. The utilisation_pct of the sign-off counts the
+banks too and is not this figure.
+
+==================================================  =================
+slice                                               figure
+==================================================  =================
+logic, 25,000 cells x 0.14 um2                      3,500 um2
+spares, 3% of the total cell area                   108 um2
+cells and spares                                    3,608 um2
+free core at 56%                                    6,443 um2
+banks, 8 x 16.72 x 42 um                            5,618 um2
+core area                                           12,061 um2
+height, 8 x 42 um of banks and 2 um at each end     340 um
+width, 12,061 um2 / 340 um                          35.5 um
+bank column and logic strip                         16.72 um and 18.78 um
+==================================================  =================
+
+The floorplan rounds the slice to whole rows (0.27 um) and sites (0.054 um).
+
+==================================================  =================
+tile                                                figure
+==================================================  =================
+K/V pair, 2 x 16.72 um and a 6 um channel           39.44 um wide, 84 um high
+column pitch, 35.5 um slice and 4 um channel        39.5 um
+width, 3 x 39.5 + 39.44 + 2 x 1 um                  160 um
+height, 18 + 2 + 340 + 2 + 96 + 2 x 1 um            460 um
+area                                                73,600 um2
+top cells and spares, 15,000 x 0.14 um2 / 0.97      2,165 um2
+band area for them, 2,880 + 4 x 6 x 84 + 1,920 um2  6,816 um2
+==================================================  =================
+
+Each slice stands centred over its K/V pair, so neighbouring pairs stand back
+to back 0.06 um apart and the slice channels are 4 um, within the 10 um limit.
+The top logic fills about 32% of the band area, and the slice channels carry
+only buffers.
+
+Power grid
+----------
+
+The slice uses the kit's M1 and M2 rails, M5 straps upright over the banks and
+the logic, and M6 straps across. The M5 straps join the banks' M4 supply pins.
+The slice supply pins are on M6. The top uses the same in the bands, and M7
+straps upright over the whole tile join the slices' M6 pins and the bands' M6.
+The tile supply pins are on M7.
+
+The static IR drop limit of 3% of the supply on each rail, VDD and VSS, is
+shared between the levels, since their drops add.
+
+=======  ==========  =======================================================
+level    share       fed from
+=======  ==========  =======================================================
+slice    1%          every M6 supply pin of the slice
+top      2%          the chip's feed points on M7, down to the slice pins
+=======  ==========  =======================================================
+
+The chip's grid feeds the tile's M7 on a 20 um grid of points in a
+checkerboard, like a bump pattern. A point at (x, y) from the south-west corner
+of the tile, with x and y multiples of 20 um and at least 20 um inside every
+edge, feeds VDD where (x + y) / 20 is even and VSS where it is odd. Each point
+joins the nearest M7 strap of its net. On a 160 x 460 um tile that gives
+x = 20 to 140 um and y = 20 to 440 um, 154 points, 77 for each net. The IR
+analysis of the top places a voltage source at each point.
+
+The analysis takes 1.5 mW for each ``fakeram_256x64`` and 2.5 mW for each
+``fakeram_256x128``, 68 mW of SRAM power in the tile, and the logic power from
+the switching activity of the sustained workload.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFHx1``, which inverts from input to output)
+except those of the reset synchronizers, which keep their asynchronous reset.
+A chain holds flops of one clock domain only, and no chain ends on a
+synchronizer's first stage. The chains are balanced in length within each
+level and domain.
+
+======================  ===================  =========================
+chains                  level                domain
+======================  ===================  =========================
+``scan_in[4q+3:4q]``    slice q (0 to 3)     clk_core
+``scan_in[21:16]``      top                  clk_core
+``scan_in[23:22]``      top                  clk_fabric
+======================  ===================  =========================
+
+Each chain ends on the ``scan_out`` bit of the same index. ``scan_en`` is
+driven to the flops through a buffer tree of its own at each level.
+
+Spare cells
+-----------
+
+A spare group holds two scan flops, a NAND2, a NOR2, an AND2, an OR2, an
+inverter, an AOI21, an OAI21, an XOR2 and a buffer, about 1.41 um2, with every
+input tied. Spare groups make up 3% of the cell area of each slice and of the
+top, about 76 groups a slice and 46 at the top, and every flop stands within
+20 um of one, measured between cell centres. They are placed after global
+placement. Two groups stand beside each slice's
+scheduler for change 1, and four beside the ingress band's west end and the
+register file for change 2. The spare flops' clock pins are tied in A0. In B0
+a used spare flop joins the nearest clock leaf net and scan chain of its
+domain.
+
+The scheduler decision paths, from the window tags, the in-flight table and the
+busy state to the bank command registers, close with at least 120 ps of slack
+in A0, so that the gate of change 1 fits.
+
+Metal-only respin B0
+--------------------
+
+B0 is made from the signed-off A0 database by a script for each change that
+uses only spare cells and changes nothing below M1 and no placement. Each
+change is an RTL patch, proved equivalent to the changed database, with its
+own sign-off configuration (``xab_slice-b0``, ``xab_tile-b0``) on the same
+limits. A GDS XOR of B0 against A0 is empty below M1. Neither change alters a
+drained sum.
+
+Change 1 (slice): a beat that is not the oldest in the window waits once the
+oldest waiting beat has been passed over three times. A pass-over is a cycle
+in which another beat issues while the oldest waits. The patch keeps its state
+in four spare flops:
+
+=====  ==========================================================
+flop   value in cycle c+1
+=====  ==========================================================
+P      a pass-over occurred in cycle c
+N      the oldest beat issued in cycle c
+C      2-bit count, set to X of cycle c
+=====  ==========================================================
+
+In each cycle X = 0 if N is set, and X = C + P otherwise. Younger beats wait
+while X is 3. Taking P into X closes the cycle in which a fourth younger beat
+would pass while the registered event was still on its way into C. N zeroes
+the count and the event of a beat that has just left, so a new oldest beat
+starts from zero. X comes from flops, so one gate joins the decision path.
+A younger beat then passes the oldest at most three times.
+
+Change 2 (top): STATUS bit 10, PAD_DROP, is a sticky bit, set when the ingress
+band drops a padded row and cleared by writing 1. A drop sets a pending flop in
+the core domain. The core flips the event toggle only when the pending flop is
+set and the previous flip has been acknowledged, that is when the fabric's
+synchronized toggle, brought back through two core stages, equals the core
+toggle. The flip clears the pending flop unless another drop comes in the same
+cycle. Drops in consecutive core cycles are never lost, and the fabric sees one
+event for each flip. The toggles, the pending flop and all their stages follow
+the reset rule of the other status events. In A0 bit 10 reads 0.
+
+Change 1 awaits the customer's long-encoder workload review and change 2 the
+customer's driver team. Both revisions ship.

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan of the tile was reviewed before any design work by reviewers who had
+only the requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. R1 to R9 come from that review. S1 to S5
+come from a second review of the control sequencing, the crossings and the B0
+changes. Each fix is written into the *Specification of the tile*, in the
+section named in the table. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The hazard compares used the 8-bit bank address {k, j, g[3:1]}, which
+       g = 2m and g = 2m+1 share in opposite groups. A g-fastest stream with no
+       real conflict issued 8 beats in 10 cycles, so a conflict-free block took
+       640 cycles instead of 512. The busy register had no valid bit, so a
+       bubble marked a group busy five cycles later.
+     - high
+     - The in-flight table, the compare against older waiting beats and the
+       order rule use the full tag {k, j, g}. Each busy stage carries a valid
+       bit (Issue rule).
+     - Bench runs ``conflict_free`` (512 cycles) and ``order`` (g-fastest
+       streams with bubbles). The slice pipeline model uses the tag rule.
+   * - R2
+     - ``ing_ready`` comes from a flop, and a beat passes the pin register and
+       the slice input register. One window entry carried one beat every five
+       cycles, and four entries gave 0.8 beat a cycle, 640 cycles for a
+       conflict-free block before any conflict.
+     - high
+     - A per-slice input queue covers the counted ready loop plus the window,
+       with credits back to the ingress band (Input queue and ready loop).
+     - Bench run ``conflict_free`` with ``ing_valid`` held high. A bench
+       assertion on queue occupancy checks the loop count, and an RTL
+       assertion checks that the queue never overflows.
+   * - R3
+     - The handshake outputs were reset synchronously. After ``rst_core_n``
+       falls between two edges, ``ing_ready`` and ``kvl_tready`` stay high to
+       the next edge, so the neighbour counts a transfer that the reset drops,
+       and ``bc_valid`` and ``drn_tvalid`` present a beat from a tile in reset.
+       A flop behind a closed clock gate missed the reset.
+     - high
+     - The four handshake outputs are gated by the reset synchronizer's output
+       after their flops. Every clock-gate enable is forced on during reset
+       (Resets).
+     - Bench run ``reset_core``, with resets in mid-traffic at several phases
+       and a check at every edge that no port handshakes while its domain is
+       in reset, and a reset while a gated unit is stalled.
+   * - R4
+     - A two-stage release synchronizer on ``rst_fabric_n`` kept the register
+       file in reset for two cycles after HRESETn rose, so an AHB write in the
+       first cycle completed with OKAY and was lost.
+     - high
+     - ``rst_fabric_n`` is used directly as a timed synchronous reset in the
+       fabric domain and is synchronized only into the core domain (Resets).
+     - Bench run ``ahb``, an access in the first cycle after each reset ends,
+       read back.
+   * - R5
+     - The drain zeroes each word five cycles after reading it. When
+       ``drn_tready`` fell, two or three slice beats already read had nowhere
+       to go, so rows were lost or ``tdata`` changed under a held ``tvalid``.
+     - medium
+     - A drain read issues only against a credit for space in the drain FIFO
+       (Clearing and drain).
+     - Bench run ``backpressure``, with ``drn_tready`` falling in the cycle a
+       beat is offered, and an assertion that ``tdata`` holds while
+       ``tvalid`` is high and ``tready`` low.
+   * - R6
+     - A binary phase crossing bit by bit from run to drain could read as idle
+       for one fabric cycle, and a stall counter counting core events through a
+       pulse synchronizer missed events.
+     - medium
+     - The phase crosses Gray coded and each phase lasts at least four core
+       cycles. The counters stay in the core domain and are read as a snapshot
+       over the bridge (Clock-domain crossings).
+     - Bench run ``ahb``, reads of STATUS and the counters during phase changes
+       and stalls, checked against the model. Sign-off crossing check.
+   * - R7
+     - A core reset cleared the captured ENC_ROWS and block count while CONFIG
+       still read the old values, and a fabric reset cleared the core side of
+       the crossing mid-run. A CONFIG write during a run reached the running
+       padding filter.
+     - medium
+     - START carries the whole CONFIG into run registers that only the core
+       reset clears. The other domain's reset clears only bridge and
+       synchronizer flops. CONFIG takes effect at the next START (Control
+       sequencing, Resets).
+     - Bench runs ``reset_core`` and ``reset_fabric``, each reset alone in
+       mid-run and a restart, and ``ahb``, a CONFIG write during a run, all
+       checked against the model.
+   * - R8
+     - Change 1 of B0 added about 160 to 250 ps after the issue decision,
+       through spare cells 20 um away, against 60 ps of slack.
+     - medium
+     - The scheduler decision paths close with at least 120 ps of slack in A0,
+       two spare groups stand beside the scheduler, and the patch registers the
+       pass-over event so that one gate joins the path (Spare cells).
+     - Routed A0 slack report on the scheduler paths. B0 sign-off timing after
+       the change.
+   * - R9
+     - The IR-drop split gave the top 1% although it carries the whole tile's
+       current from the chip's feed points, while the slice, fed over its whole
+       M6 pin grid, needs little of its share.
+     - medium
+     - Slice 1% and top 2%, with the feed points stated (Power grid).
+     - Sign-off IR check at both levels, with the feed points as the top's
+       voltage sources.
+   * - S1
+     - The final block ends on a beat after a gap. Control saw every slice idle
+       while the last quarter was still in its quarter register, started the
+       drain, and the drain read the word before the last partial was written.
+       The partial was lost from the drain and added into the cleared word.
+     - high
+     - Drain start is sent only after the final ``ing_last`` beat has left the
+       ingress pipeline, every slice credit has returned, and every slice then
+       reports idle (Control sequencing).
+     - Bench run ``order``, beats ending on tag {0, 0, 0} right before the
+       block end after a gap. Run protocol model, no drain before the last
+       partial.
+   * - S2
+     - A core reset during a START or a counter read left the bridge waiting
+       for an acknowledge that never came, with HREADYOUT low, so the AHB bus
+       hung.
+     - high
+     - Every waiting or new bridge access ends with an ERROR response when the
+       fabric domain sees the core in reset (Bridge and AHB-Lite responses).
+     - Bench run ``reset_core``, a core reset during a STALLS read. Run
+       protocol model, no hang of the bus.
+   * - S3
+     - A core reset cleared the core-side DONE toggle while the fabric stage
+       kept the old value. The fabric saw the toggle change and set DONE,
+       although no drain had ended.
+     - medium
+     - The event toggles and their fabric-side stages are cleared only by the
+       fabric reset, whose copy clears the core toggles, and keep their values
+       through a core reset alone (Status events).
+     - Bench run ``reset_core``, a core reset alone after a finished run with
+       DONE cleared. Run protocol model, no false DONE.
+   * - S4
+     - Change 1 of B0 blocked younger beats on the registered count alone. The
+       pass-over event reaches the count one cycle late, so a fourth younger
+       beat passed the oldest one.
+     - medium
+     - Younger beats are blocked on the count plus the registered event, both
+       taken as zero when a registered flag shows that the previous oldest beat
+       has just issued. A spare flop holds the flag (Metal-only respin B0).
+     - Slice pipeline model, B0 variant, with the uncorrected rule as a
+       counterexample. B0 is not built yet. Its bench run with an oldest beat
+       passed over repeatedly, and its equivalence and timing, cover it then.
+   * - S5
+     - Change 2 of B0 flipped a toggle on every padded-row drop. Drops in two
+       consecutive core cycles flipped it twice before the fabric sampled it,
+       so PAD_DROP stayed clear.
+     - medium
+     - A drop sets a pending flop in the core domain, and the toggle flips only
+       after the previous flip has been acknowledged (Metal-only respin B0).
+     - B0 is not built yet. Its bench run with drops in consecutive core
+       cycles, and its sign-off crossing check, cover it then.
+
+Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
+agree that QN is the inverse of the selected input, so the chains invert as
+the specification says. Two figures were corrected as slips: the slice width
+for 56% is about 35.5 um, not 36, and a stream that alternates kinds repeats
+its group every second beat, so it is not among the orders that alternate
+groups.
