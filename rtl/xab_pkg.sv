@@ -11,7 +11,7 @@ package xab_pkg;
   localparam int BEATS_PER_BLOCK = 512;
 
   // Slice input queue and drain credits
-  localparam int SLICE_QUEUE_DEPTH = 12;
+  localparam int SLICE_QUEUE_DEPTH = 10;
   localparam int DRAIN_CREDITS = 8;
 
   // Phase codes, Gray ordered: load, run, drain, idle
