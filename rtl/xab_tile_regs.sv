@@ -153,6 +153,8 @@ module xab_tile_regs
       hrdata_q <= read_value;
     end else if ((state_q == STATE_WAIT) & core_up & bridge_complete & !command_write_q) begin
       hrdata_q <= command_blocks_q ? {16'd0, response_blocks} : response_stalls;
+    end else if (((state_q == STATE_COMMAND) | (state_q == STATE_WAIT)) & !core_up) begin
+      hrdata_q <= '0;
     end
   end
 
