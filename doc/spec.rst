@@ -211,6 +211,13 @@ order. A beat with the tag of a beat decided in cycle c reads in c+7 at the
 earliest, one cycle after that write. Every accumulator therefore adds its
 partials in arrival order, and the sums do not depend on the issue order.
 
+Rule 3 needs no comparator of its own. Two waiting beats with one tag share
+their group and their in-flight matches, so whenever the older one is blocked
+by rule 1 or 2 the younger one is too, and when both are free the older one
+wins on age. The scheduler also compares each queued beat with the in-flight
+table one cycle ahead and keeps the result as flags beside the window, so the
+decision starts from flops.
+
 .. admonition:: Pending: wait of the oldest beat in A0
 
    In A0 younger beats can pass the oldest waiting beat several times. This
@@ -237,12 +244,15 @@ slice input register into the queue. The queue holds
 the issue window, or a conflict-free stream with ``ing_valid`` held high runs
 below one beat a cycle.
 
-.. admonition:: Pending: ready loop count
-
-   This paragraph gives the loop cycle by cycle from an issue decision to the
-   next beat that the freed entry takes, its length in cycles, and the queue
-   depth that follows from it. The testbench checks the count with an
-   assertion on queue occupancy.
+If the slice issues a beat in cycle c, its ``in_credit`` pulse is high in
+c+1. The tile's credit counter holds that credit in c+2, and the ``ing_ready``
+flop is high in c+3, when the handshake is taken. The pin register holds the
+beat in c+4, the quarter register in c+5 and the slice input register in c+6,
+and the beat can issue in c+7. A stream of one beat a cycle therefore keeps
+seven credits in the loop. While the oldest beat waits on a busy group or an
+in-flight tag, up to three window beats can wait with it as a fourth issues.
+``SLICE_QUEUE_DEPTH`` is therefore 7 + 3 = 10. An assertion in the slice fails
+if the queue ever overflows.
 
 Clearing and drain
 ~~~~~~~~~~~~~~~~~~
@@ -551,12 +561,22 @@ and for that value to reach the fabric stages again before it ends, or a
 cleared toggle would read as an event. A core reset must last long enough for
 the fabric domain to see it, so that a waiting bridge access ends.
 
-.. admonition:: Pending: minimum reset lengths
+Minimum reset lengths follow from the slowest clock of each mode, with both
+clocks running. A core reset must be seen by the fabric copy's two stages
+before it ends, which needs more than four fabric periods less two core periods.
+A fabric reset of N fabric cycles must satisfy (N+1) fabric periods greater
+than four core periods, so that its copy clears the core toggles and that value
+returns before the reset ends.
 
-   This paragraph gives the minimum length of ``rst_core_n`` and of
-   ``rst_fabric_n`` in ns, in each mode, derived from both synchronizers, the
-   bridge, the event toggles and the slowest clock of the mode. The reset
-   runs of the testbench use these lengths.
+=================  ==========================  ==========================
+reset              ``func``                    ``shift``
+=================  ==========================  ==========================
+``rst_core_n``     8 ns (4 fabric periods)     40 ns (4 periods)
+``rst_fabric_n``   4 ns (2 fabric cycles)      40 ns (4 fabric cycles)
+=================  ==========================  ==========================
+
+In ``shift`` the scan mode holds every synchronized reset inactive, so these
+lengths matter only when you leave the scan mode with a reset asserted.
 
 Clock-domain crossings
 ----------------------
