@@ -119,8 +119,9 @@ section named in the table. No requirement was eased.
        The partial was lost from the drain and added into the cleared word.
      - high
      - Drain start is sent only after the final ``ing_last`` beat has left the
-       ingress pipeline, every slice credit has returned, and every slice then
-       reports idle (Control sequencing).
+       ingress pipeline, which the drain phase's first four cycles cover,
+       every slice credit has returned, and every slice then reports idle
+       (Control sequencing).
      - Bench run ``order``, beats ending on tag {0, 0, 0} right before the
        block end after a gap. Run protocol model, no drain before the last
        partial.
@@ -129,8 +130,9 @@ section named in the table. No requirement was eased.
        for an acknowledge that never came, with HREADYOUT low, so the AHB bus
        hung.
      - high
-     - Every waiting or new bridge access ends with an ERROR response when the
-       fabric domain sees the core in reset (Bridge and AHB-Lite responses).
+     - Every waiting or new bridge access ends with an ERROR response and
+       HRDATA 0 when the fabric domain sees the core in reset (Bridge and
+       AHB-Lite responses).
      - Bench run ``reset_core``, a core reset during a STALLS read. Run
        protocol model, no hang of the bus.
    * - S3
@@ -138,9 +140,10 @@ section named in the table. No requirement was eased.
        kept the old value. The fabric saw the toggle change and set DONE,
        although no drain had ended.
      - medium
-     - The event toggles and their fabric-side stages are cleared only by the
-       fabric reset, whose copy clears the core toggles, and keep their values
-       through a core reset alone (Status events).
+     - The DONE toggle and its fabric-side stages are cleared only by the
+       fabric reset, whose copy clears the core toggle, and keep their values
+       through a core reset alone. CMD_ERROR does not cross as an event. It
+       returns as a reject bit with the bridge acknowledge (Status events).
      - Bench run ``reset_core``, a core reset alone after a finished run with
        DONE cleared. Run protocol model, no false DONE.
    * - S4

@@ -8,8 +8,10 @@ V once for every query block, and collect the sums as BF16 on the drain port.
 This page gives what is seen at the ports and registers. The specification
 gives the inside.
 
-Every output port is driven by a flop and every input port goes to a flop.
-Every handshake is a plain valid/ready transfer: a beat moves in a cycle in
+Every output port is driven by a flop, and the four core handshake outputs
+also pass a gate with the core reset. Every input port goes to a flop, through
+some logic for ``bc_ready``, ``drn_tready`` and the AHB-Lite inputs. Every
+handshake is a plain valid/ready transfer: a beat moves in a cycle in
 which both are high, a source holds its beat and its data while valid is high
 and ready low, and a sink may raise or drop ready at any cycle.
 
@@ -74,6 +76,10 @@ port                dir    use
 ``bc_last``         out    beat 511 of a pass
 ==================  =====  ====================================================
 
+From the first beat of a run to the last beat of its last pass, ``bc_valid``
+falls only after a cycle in which ``bc_ready`` was low while ``bc_valid`` was
+high. It then falls for at most one cycle, after the held beat is taken.
+
 Gradient drain (south edge), AXI4-Stream, ``clk_core``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -116,7 +122,7 @@ offset   name        access  fields
 0x04     CTRL        WO      bit 0 START; reads 0
 0x08     CONFIG      RW      bits 6:0 ENC_ROWS (0 to 64), bits 31:16 QBLOCKS
 0x0C     STATUS      RO/W1C  see below
-0x10     STALLS      RO      core cycles of the current or last run (load, run and drain) in which ``ing_valid`` was high and ``ing_ready`` low, saturating
+0x10     STALLS      RO      core cycles of the current or last run (from START to the end of the drain) in which ``ing_valid`` was high and ``ing_ready`` low, saturating
 0x14     BLOCKS      RO      query blocks absorbed (beats with ``ing_last`` taken) in the current or last run
 =======  ==========  ======  ===================================================
 
@@ -125,12 +131,13 @@ back the value written, with bits 15:7 as 0. An ENC_ROWS above 64 is taken as
 64 when a run starts. STALLS and BLOCKS are cleared when a run starts and by a
 core reset.
 
-Reads of ID, CONFIG, STATUS and unused offsets, and writes of CONFIG, STATUS
-and unused offsets, complete without wait states. A CTRL write may take wait
-states, and with START = 0 it does nothing and ends with OKAY. START and the
-reads of STALLS and BLOCKS pass to the core domain and complete after its
-acknowledge. Each of these ends with an ERROR response when the core domain is
-in reset, whether the reset comes before the access or while it waits.
+Reads of ID, CONFIG, STATUS and unused offsets, and writes of every offset but
+CTRL, complete without wait states. Writes of ID, STALLS and BLOCKS are
+ignored. A CTRL write takes one wait state, and with START = 0 it then does
+nothing and ends with OKAY. START and the reads of STALLS and BLOCKS pass to
+the core domain and complete after its acknowledge. Each of these ends with an
+ERROR response and HRDATA 0 when the core domain is in reset, whether the reset
+comes before the access or while it waits.
 
 STATUS:
 
@@ -138,9 +145,9 @@ STATUS:
 bits   field          meaning
 =====  =============  =====================================================
 1:0    PHASE          load 00, run 01, drain 11, idle 10 (Gray coded)
-2      CORE_RESET     the core domain is in reset
+2      CORE_RESET     ``rst_core_n`` is asserted, seen through two fabric stages
 8      DONE           sticky, W1C: a drain has ended
-9      CMD_ERROR      sticky, W1C: START while a run was in progress
+9      CMD_ERROR      sticky, W1C: START while a run was in progress, set as that START completes
 10     PAD_DROP       reserved, reads 0
 =====  =============  =====================================================
 
@@ -158,9 +165,9 @@ Run
 3. Run: for each of the QBLOCKS query blocks the tile sends one broadcast pass
    of 512 beats on ``bc_``, and takes that block's 512 ingress beats, the last
    with ``ing_last``. Broadcast passes follow each other as ``bc_ready``
-   allows and do not wait for ingress. After the last block's ``ing_last``
-   beat, ``ing_ready`` stays low until the next run. With QBLOCKS = 0 the run
-   phase ends at once.
+   allows and do not wait for ingress. The final block must carry exactly
+   512 beats, because the tile counts them and lowers ``ing_ready`` after the
+   512th until the next run. With QBLOCKS = 0 the run phase ends at once.
 4. Drain: after the last query block's ``ing_last`` beat has been added into
    the accumulators, the tile sends 512 drain beats and clears the
    accumulators.
@@ -184,8 +191,10 @@ Resets
 
 While a domain is in reset its ports accept nothing: ``ing_ready``,
 ``kvl_tready``, ``bc_valid`` and ``drn_tvalid`` fall as soon as
-``rst_core_n`` falls, and stay low until the core's clearing is over. A core
-reset alone ends a run and loses the loaded K and V. PHASE then reads idle,
+``rst_core_n`` falls, and stay low until the core's clearing is over.
+CORE_RESET reads 0 before the clearing is over, and a START taken then waits in
+the load phase with ``kvl_tready`` low until it is. A core reset alone ends a
+run and loses the loaded K and V. PHASE then reads idle,
 while CONFIG and the sticky bits keep their values and no sticky bit is set. A
 fabric reset alone clears CONFIG and the sticky bits and leaves a run going to
 its end. The minimum length of each reset is given in the specification.

@@ -32,11 +32,9 @@ drain    11    each slice reads its rows, rounds them to BF16 and clears       5
 idle     10    STATUS.DONE is set, and the tile waits for the next START
 =======  ====  ==============================================================  =================
 
-Every run begins with a load, so you send K and V again for each run. After
-the final block's ``ing_last`` beat ``ing_ready`` stays low until the next run,
-so a beat after the final block is never taken. Every phase lasts at least
-four core cycles, so the fabric domain sees each phase code that the core holds
-(see `Clock-domain crossings`_).
+Every run begins with a load, so you send K and V again for each run. Every
+phase lasts at least five core cycles, so the fabric domain sees each phase
+code that the core holds (see `Clock-domain crossings`_).
 
 Ingress beats and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -54,6 +52,12 @@ and ``ing_last`` marks the block's last beat. The tile does not check that a
 block carries each tag once. It adds every partial that it takes and counts a
 query block at each beat with ``ing_last``.
 
+The tile also counts the beats of the final block and drops ``ing_ready``
+after its 512th, so no beat after the final block is taken. The final block
+must therefore carry exactly 512 beats with ``ing_last`` on the last one. If
+its ``ing_last`` comes earlier, one more beat can be taken and added, and if it
+comes later, the run never leaves the run phase.
+
 A row at or past the ENC_ROWS captured at START (0 to 64) is padding. Its
 quarter is dropped in the ingress band and never reaches a slice. A beat whose
 four rows are all padding is taken without touching any slice, and it still
@@ -70,6 +74,11 @@ V from 256 on. The K/V buffer is eight 256x128 SRAMs in four pairs. Pair s
 the buffer in load order and sends the same 512 beats, with ``bc_kind`` 1 from
 beat 256 on and ``bc_last`` on beat 511. Passes follow each other as
 ``bc_ready`` allows and do not wait for ingress.
+
+The egress band reads one beat ahead of the output register and has no skid
+buffer. A beat that arrives from the SRAMs while ``bc_ready`` holds the output
+register is dropped and read again, which leaves the gap after a stall that
+*Interface of the tile* gives.
 
 Drain
 ~~~~~
@@ -159,14 +168,14 @@ Cycle 0 is the cycle in which a quarter sits in the slice input register.
 =====  ==================================================================
 cycle  stage
 =====  ==================================================================
-0      input register, then the input queue (data stored beside the lanes)
+0      input register, partial data written into a slot of the lane pairs
 1      issue decision, at the earliest
 2      bank command registers beside each bank drive address, ce and we:
        read of the four banks of group s
-3      SRAM data out, adder stage 1 (align)
+3      SRAM data out and partial data out of its slot, adder stage 1 (align)
 4      adder stage 2 (add, leading-zero count)
 5      adder stage 3 (normalize, round)
-6      write data register
+6      packing (exponent, special values) into the write data register
 7      write of the same four banks
 =====  ==================================================================
 
@@ -184,8 +193,8 @@ c+7        read d6      write d1
 =========  ===========  ===========
 
 Here beat dn is decided in cycle c+n, group A for even n. Entry to write is
-seven cycles, within the bound of eight, so the adder has exactly three
-stages.
+seven cycles, within the bound of eight. The adder therefore has three
+register stages, and its packing shares cycle 6 with the write data mux.
 
 Issue rule
 ~~~~~~~~~~
@@ -216,7 +225,9 @@ their group and their in-flight matches, so whenever the older one is blocked
 by rule 1 or 2 the younger one is too, and when both are free the older one
 wins on age. The scheduler also compares each queued beat with the in-flight
 table one cycle ahead and keeps the result as flags beside the window, so the
-decision starts from flops.
+decision starts from flops. The flags cover the decisions of cycles c-4 to
+c-1. A beat with the tag of the decision of c-5 needs no flag, because that
+beat's group is busy under rule 1.
 
 .. admonition:: Pending: wait of the oldest beat in A0
 
@@ -265,9 +276,10 @@ so.
 The drain uses the same scheduler rules. On ``ctl_drain_start`` the slice
 issues one drain read for each of its 512 quarter words, in the order kind,
 j, g. Like a beat, a drain read decided in cycle c reads the four banks of its
-group in c+1 and writes zero back into them in c+6. The read data is rounded to
-BF16 and sent as one ``dr_valid`` beat, zero for a row whose ``ctl_row_valid``
-bit is clear.
+group in c+1 and writes zero back into them in c+6. The lane pairs round the
+read data to BF16, and it is sent as one ``dr_valid`` beat in c+4, zero for a
+row whose ``ctl_row_valid`` bit is clear. A drain read checks only the busy
+group, because no beat is in flight while the drain runs.
 
 A word read by the drain is gone, so a drain read issues only against a drain
 credit. The slice starts with ``xab_pkg::DRAIN_CREDITS`` (8) credits, spends
@@ -283,17 +295,19 @@ Adder lanes
 
 The slice has eight FP32 adder lanes (``xab_pkg::ADDER_LANES``), one for each
 element of a quarter, in four lane pairs. Lane pair p stands beside banks p and
-4+p. The requirements accept four to eight lanes with the cycle figures
-scaling inversely. The testbench prints the lane count with its figures (see
-`Throughput`_).
+4+p and holds word p of every queued quarter, the two adders of elements 2p
+and 2p+1, and their BF16 rounding for the drain. The requirements accept four
+to eight lanes with the cycle figures scaling inversely. The testbench prints
+the lane count with its figures (see `Throughput`_).
 
 Slice boundary
 --------------
 
 Each ``xab_slice`` instance q owns global rows 4j+q as its local rows j. Every
-port of the slice is driven by a flop or goes to a flop on both sides of the
-boundary, and every transfer is paced by credits, so no ready signal crosses
-it.
+slice output comes from a flop and every slice input goes straight to a flop.
+The tile drives the slice inputs from flops and takes ``in_credit`` and
+``dr_valid`` into its credit counters and drain FIFOs through a little logic.
+Every transfer is paced by credits, so no ready signal crosses the boundary.
 
 =======================  =====  ==============================================
 port                     dir    use
@@ -326,15 +340,17 @@ drain credits, spends one for each drain read it issues and regains one for each
 ``dr_credit`` pulse, so every drain word it reads has a place in the tile's
 drain FIFO.
 
-Idle. ``ctl_idle`` in cycle c+1 is computed from the state in cycle c, with the
-input register counted, so it is low from the cycle after a quarter reaches the
-input register until that quarter's write, and an issued beat's credit never
-reaches the tile before ``ctl_idle`` falls.
+Idle. ``ctl_idle`` is high in cycle c+1 when in cycle c the clearing is over,
+the input register, the queue and the in-flight table are empty, no bank is
+written and no drain runs. It is therefore low from the cycle after a quarter
+reaches the input register until the second cycle after that quarter's write,
+and an issued beat's credit never reaches the tile before ``ctl_idle`` falls.
 
 Drain. On ``ctl_drain_start`` the slice reads its 512 quarter words in the order
 kind, j, g, sends each as one ``dr_valid`` beat (zero for a row whose
 ``ctl_row_valid`` bit is clear), and writes zero back into every word it read.
-``ctl_idle`` rises when the last zero is written.
+``ctl_idle`` falls in the second cycle after ``ctl_drain_start`` and rises in
+the second cycle after the last zero is written.
 
 Top
 ---
@@ -353,12 +369,17 @@ control          run phases, run registers (ENC_ROWS and QBLOCKS as captured
                  at START), drain start, status events, STALLS and BLOCKS
                  counters, all in the core domain
 register file    AHB-Lite slave and registers, fabric domain
-crossings        request and acknowledge bridge, pulse synchronizers,
-                 two-stage synchronizers, core reset synchronizer
+crossings        request and acknowledge bridge, pulse synchronizer for
+                 DONE, two-stage synchronizers, core reset synchronizer
 ===============  ==============================================================
 
-Every output port comes from a flop and every input port goes to a flop. SRAMs,
-clock gates and synchronizers stand behind wrappers (``xab_sram_256x64``,
+Every output port comes from a flop. ``ing_ready``, ``kvl_tready``,
+``bc_valid`` and ``drn_tvalid`` then pass one gate with the core reset (see
+`Resets`_). Every input port goes to a flop, straight from the pin except
+``bc_ready``, ``drn_tready`` and the AHB-Lite inputs. These pass through the
+output-stage and address decode logic first, and ``bc_ready`` and
+``drn_tready`` also reach clock-gate enables. SRAMs, clock gates and
+synchronizers stand behind wrappers (``xab_sram_256x64``,
 ``xab_sram_256x128``, ``xab_clock_gate``, ``xab_sync_bit``,
 ``xab_pulse_sync``, ``xab_reset_sync``).
 
@@ -375,45 +396,64 @@ beats with ``ing_last`` have been taken, and PHASE then reads drain. Control
 pulses ``ctl_drain_start`` to all four slices in one cycle, and only in a cycle
 in which all of these hold:
 
-1. The last beat with ``ing_last`` has left the ingress pipeline, that is the
-   pin register and the four quarter registers.
+1. The control has been in the drain phase for at least four cycles.
 2. Every slice credit counter is back at ``xab_pkg::SLICE_QUEUE_DEPTH``.
 3. Every slice reports ``ctl_idle``.
 
-Condition 3 is what puts the final partial into the drain. A credit comes back
-when its beat issues, six cycles before that beat writes, while ``ctl_idle``
-has fallen before the credit arrives and stays low until the write. The drain
-phase ends when the 512th beat has been taken on ``drn_`` and every slice
-reports ``ctl_idle`` again. PHASE then becomes idle and DONE is set.
+Conditions 2 and 3 are seen through one register stage each. Condition 1
+makes sure that the last beat with ``ing_last`` has left the ingress pipeline
+(the pin register and the four quarter registers) and that its quarters have
+reached the slice input registers, where ``ctl_idle`` counts them. Condition 3
+is what puts the final partial into the drain. A credit comes back when its
+beat issues, six cycles before that beat writes, while ``ctl_idle`` has fallen
+before the credit arrives and stays low until after the write. The drain phase
+ends when the 512th beat has been taken on ``drn_`` and every slice reports
+``ctl_idle`` again. PHASE then becomes idle and DONE is set.
 
-STALLS counts the core cycles of the load, run and drain phases in which
-``ing_valid`` is high and ``ing_ready`` low, saturating at 0xFFFFFFFF. BLOCKS
-counts the beats with ``ing_last`` taken in the run.
+STALLS counts the core cycles from START to the end of the drain in which
+``ing_valid`` is high and ``ing_ready`` low, saturating at 0xFFFFFFFF. It
+samples the port at the pin register, so it counts from the first cycle of the
+load phase to the last cycle but one of the drain phase. BLOCKS counts the
+beats with ``ing_last`` taken in the run.
 
 Bridge and AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Reads of ID, CONFIG, STATUS and of unused offsets, and writes of CONFIG, STATUS
-and of unused offsets, complete with OKAY and no wait state. HWDATA arrives
-only in the data phase, so every CTRL write holds HREADYOUT low until its START
-bit is known, and one with START = 0 then ends with OKAY and does nothing. A
-START write and a read of STALLS or BLOCKS are bridge accesses. They hold
-HREADYOUT low until the core's acknowledge returns. A counter read returns a
-snapshot that the core takes in one cycle, so its value neither tears nor
-misses an event.
+The register file decodes HADDR in the address phase and registers the read
+data, HREADYOUT and HRESP, so the outputs come from flops and the AHB-Lite
+inputs reach those flops through the decode logic. Reads of ID, CONFIG, STATUS
+and of unused offsets, and writes of every offset but CTRL, complete with OKAY
+and no wait state. A CONFIG or STATUS write takes effect at the end of its data
+phase, and a read in that same cycle already returns the new value. HWDATA
+arrives only in the data phase, so every CTRL write holds HREADYOUT low for one
+cycle until its START bit is known, and one with START = 0 then ends with OKAY
+and does nothing. A START write and a read of STALLS or BLOCKS are bridge
+accesses. They hold HREADYOUT low until the core's acknowledge returns. A
+counter read returns a snapshot that the core takes in one cycle, so its value
+neither tears nor misses an event.
+
+The bridge uses a four-phase handshake of two levels. The fabric raises its
+request and holds it, with the command bit, until the acknowledge arrives
+through two fabric stages. The core sees the request through two core stages,
+acts on it once, and raises its acknowledge together with the reject bit and
+the counter snapshot. It drops the acknowledge when the request has fallen. A
+new bridge access waits until both levels are low again. A START that reaches
+the core in the first four cycles of the idle phase waits for the fifth.
 
 The fabric domain sees the core in reset through its own copy of the core
 reset, which STATUS.CORE_RESET shows. Every bridge access that is waiting when
 that copy asserts, and every new one while it is asserted, ends with a
-two-cycle ERROR response, so a core reset never holds the bus.
+two-cycle ERROR response and HRDATA 0, so a core reset never holds the bus. A
+CTRL write with START = 0 still ends with OKAY.
 
 =====================  ==========================  ==========================================
 access                 core as the fabric sees it  outcome
 =====================  ==========================  ==========================================
 START                  out of reset, idle          OKAY, the run starts with the new CONFIG
-START                  out of reset, not idle      OKAY, CMD_ERROR set, the run goes on
+START                  out of reset, not idle      OKAY, CMD_ERROR set with the response,
+                                                   the run goes on
 STALLS or BLOCKS read  out of reset                OKAY with the snapshot
-any bridge access      in reset, or enters reset   ERROR
+any bridge access      in reset, or enters reset   ERROR, HRDATA 0
                        while the access waits
 =====================  ==========================  ==========================================
 
@@ -424,14 +464,16 @@ CORE_RESET reads 0 and write START again.
 Status events
 ~~~~~~~~~~~~~
 
-DONE and CMD_ERROR cross from the core as toggle events. The core-side toggles
-and their fabric-side synchronizer and edge stages are cleared only by the
-fabric reset, in the core domain through the fabric reset's synchronized copy.
-They keep their values through a core reset alone, so a core reset neither
-sets a sticky bit nor loses one that has already crossed. A write of 1 to a
-sticky bit clears it, unless an event sets it in the same fabric cycle, and
-then the set wins. An event that occurs while the fabric reset or its copy is
-asserted is lost.
+DONE crosses from the core as a toggle event. The core-side toggle and its
+fabric-side synchronizer and edge stages are cleared only by the fabric reset,
+in the core domain through the fabric reset's synchronized copy. They keep
+their values through a core reset alone, so a core reset neither sets DONE nor
+loses an event that has already crossed. CMD_ERROR needs no event of its own.
+The core returns the reject bit with the acknowledge of the START, and the
+register file sets CMD_ERROR in the cycle in which that START completes. A
+write of 1 to a sticky bit clears it, unless an event sets it in the same
+fabric cycle, and then the set wins. A DONE event that occurs while the fabric
+reset or its copy is asserted is lost.
 
 Throughput
 ----------
@@ -519,9 +561,13 @@ synchronizer (``xab_reset_sync``) in the core domain. ``rst_fabric_n`` is
 HRESETn, already released in step with ``clk_fabric``, and the fabric domain
 uses it directly as a timed synchronous reset, so an AHB transfer in the first
 cycle after it rises is taken. Each reset is also synchronized into the other
-domain as a copy. The core reset's copy clears the fabric side of the bridge.
-The fabric reset's copy clears the core side of the bridge and the core event
-toggles. Neither copy touches a run register, a counter or a register of the
+domain as a copy. Each copy is a plain two-stage synchronizer of the reset
+pin, without a reset of its own, so it follows the pin two edges of the other
+clock late. The core reset's copy clears the fabric side of the bridge and is
+shown as STATUS.CORE_RESET. It reads 0 again before the slices have finished
+clearing, and a START taken then waits in the load phase until they have. The
+fabric reset's copy clears the core side of the bridge and the core DONE
+toggle. Neither copy touches a run register, a counter or a register of the
 other domain. Logic behind both resets uses synchronous reset, because the
 kit's scan flops have none. Only the reset synchronizer flops have an
 asynchronous reset. ``scan_mode`` holds the synchronized resets inactive.
@@ -542,7 +588,7 @@ STALLS, BLOCKS       cleared, reads end with ERROR         kept
                      while in reset
 CONFIG               kept                                  0
 DONE, CMD_ERROR      kept, no event made                   0
-event toggles        kept                                  cleared on both sides
+DONE toggle          kept                                  cleared on both sides
 bridge               core side cleared, fabric side        fabric side cleared, core side
                      cleared by the copy, waiting access   cleared by the copy
                      ends with ERROR
@@ -556,17 +602,17 @@ idle for up to three fabric cycles after a fabric reset ends, and shows the
 core's phase from then on. When both resets are asserted, the tile comes out
 as from power-up.
 
-A fabric reset must last long enough for its copy to clear the core toggles
-and for that value to reach the fabric stages again before it ends, or a
-cleared toggle would read as an event. A core reset must last long enough for
-the fabric domain to see it, so that a waiting bridge access ends.
+A fabric reset must last long enough for its copy to clear the core DONE
+toggle and for that value to reach the fabric stages before they leave reset,
+or a cleared toggle would read as an event. A core reset must last long enough
+for the fabric domain to see it, so that a waiting bridge access ends.
 
 Minimum reset lengths follow from the slowest clock of each mode, with both
 clocks running. A core reset must be seen by the fabric copy's two stages
 before it ends, which needs more than four fabric periods less two core periods.
 A fabric reset of N fabric cycles must satisfy (N+1) fabric periods greater
-than four core periods, so that its copy clears the core toggles and that value
-returns before the reset ends.
+than four core periods, so that its copy clears the core toggle and the
+bridge acknowledge before the fabric stages sample them again.
 
 =================  ==========================  ==========================
 reset              ``func``                    ``shift``
@@ -590,32 +636,35 @@ Clock-domain crossings
      - method
    * - START and CONFIG, 24 bits
      - fabric to core
-     - bridge: the fabric holds the command and CONFIG in a register and
-       toggles a request, the core takes them after a two-stage synchronizer
-       and toggles an acknowledge back
+     - bridge: the fabric holds the command and CONFIG in registers and
+       raises a level request, the core takes them after a two-stage
+       synchronizer and raises a level acknowledge back
    * - STALLS and BLOCKS, 48 bits
      - core to fabric
      - bridge: a read request, a snapshot register in the core, an
        acknowledge back
-   * - DONE, CMD_ERROR, and PAD_DROP in B0
+   * - CMD_ERROR
+     - core to fabric
+     - bridge: a reject bit held in the core beside the snapshot
+   * - DONE, and PAD_DROP in B0
      - core to fabric
      - toggle pulse synchronizer, one for each event
    * - PHASE, 2 bits
      - core to fabric
      - two-stage synchronizer for each bit, Gray coded
    * - core reset copy
-     - core to fabric
-     - two-stage synchronizer, shown as CORE_RESET
+     - pin to fabric
+     - two-stage synchronizer of ``rst_core_n``, shown as CORE_RESET
    * - fabric reset copy
-     - fabric to core
-     - two-stage synchronizer
+     - pin to core
+     - two-stage synchronizer of ``rst_fabric_n``
    * - ``rst_core_n``
      - pin to core
      - asynchronous assert, two-stage release
 
-Bridge data stays stable from before the request toggles until after the
+Bridge data stays stable from before the request rises until after the
 acknowledge returns, so it is sampled only while it holds. PHASE changes one bit
-at a time, and because every phase lasts at least four core cycles the fabric
+at a time, and because every phase lasts at least five core cycles the fabric
 reads either the old or the new code. A synchronizer's first stage feeds
 only its second stage.
 
