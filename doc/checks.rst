@@ -1,0 +1,260 @@
+Project checks
+==============
+
+The tile is signed off by the sign-off command at both levels, and by a few
+short scripts of the project that measure the targets the command does not:
+the slice utilization and the tile's channels, the SLVT share, the spare
+groups, a scan shift through every chain, flat timing across the hierarchy
+and the slack of the scheduler's decision paths. Each script prints what it
+reads and the figures it finds, and ends with a ``PASS`` or ``FAIL`` line. It
+exits non-zero on a failure, and also when it cannot run: a missing file, a
+line it cannot parse or a tool that stops all count as failures.
+
+The scripts are in ``scripts/checks/`` and the make targets in
+``scripts/checks/checks.mk``. Timing scripts run in the router through
+``tools/timing/run_tcl.sh``, and the scan testbench runs in the simulator
+through ``tools/sim/scan_shift.sh``.
+
+Running the checks
+------------------
+
+=========================  ====================================================
+target                     what it runs
+=========================  ====================================================
+``check-slice``            utilization, SLVT share, spares, scheduler paths
+``check-tile``             channels, SLVT share, spares
+``check-scan``             scan shift of the slice (4 chains) and the tile (24)
+``check-scan-slice``       scan shift of the slice alone
+``check-flat``             flat timing of the tile, both modes at SS and FF
+``check-flat-slice``       the same script on the slice alone
+``check-faults``           every check on its bad input, each of which must fail
+``checks``                 all of the above but the faults
+=========================  ====================================================
+
+Use ``make -k`` to see every failure in one run. The checks read the final
+views below, which you can point elsewhere on the make command line. Logs and
+generated files go to ``CHECKS_BUILD`` (default ``build/checks``). The timing
+runs and the simulator take ``CHECK_THREADS`` threads (default 3).
+
+========================  ================================================
+variable                  default
+========================  ================================================
+``SLICE_FINAL_DEF``       ``build/xab_slice/final/xab_slice.def``
+``SLICE_FINAL_NETLIST``   ``6_final.v`` of the slice's flow results
+``SLICE_FINAL_SPEF``      ``6_final.spef`` of the slice's flow results
+``TILE_FINAL_DEF``        ``build/xab_tile/final/xab_tile.def``
+``TILE_FINAL_NETLIST``    ``6_final.v`` of the tile's flow results
+``TILE_FINAL_SPEF``       ``6_final.spef`` of the tile's flow results
+``SLICE_LEF``             ``xab_slice.lef`` in the slice's views
+========================  ================================================
+
+What each check measures
+------------------------
+
+============================  ===============================  ==========================
+check                         target                           script
+============================  ===============================  ==========================
+slice utilization             56%, taken as 55% to 57%         ``utilization.py``
+tile channels                 at most 10 um                    ``channels.py``
+SLVT share, each level        at most 28% of cells             ``slvt_share.py``
+spares, each level            3% of cell area, every flop      ``spares.py``
+                              within 20 um, two groups beside
+                              the scheduler
+scan shift, each level        every chain bit for bit          ``scan_shift.py``
+flat timing                   no negative setup or hold slack  ``flat_timing.tcl``
+scheduler decision paths      at least 120 ps at SS in func    ``scheduler_paths.tcl``
+============================  ===============================  ==========================
+
+Utilization
+~~~~~~~~~~~
+
+Slice utilization is the standard-cell area (logic, buffers, clock tree,
+spares and taps) over the core area less the bank area. Fill and decap cells
+are left out, which the kit's LEF marks as ``CORE SPACER``. The rows under the
+banks are cut, so the core is taken as the bounding box of the rows and the
+banks together, which on the slice gives the floorplan's core of 35.478 x
+336.96 um. The bank area is their LEF outline, so halos count as free core.
+
+The requirements give 56% without a tolerance. The check takes 56% plus or
+minus one point, because the strip is set in whole sites and the clock tree
+and repair move the final area by tens of um2 from one run to the next.
+
+Channels
+~~~~~~~~
+
+The check lists the ``xab_slice`` instances of the tile DEF from west to east,
+takes their outline from the slice LEF, and measures the gap between
+neighbours, which must also share a row. Only the slices are read, so you can
+run it on a floorplan too.
+
+SLVT share
+~~~~~~~~~~
+
+The cells counted are the placed standard cells of the level, without fill,
+decap and taps, which is the set of cells in its final netlist. Macros are
+left out, so at the tile the slices count only at their own level. The
+threshold is read from the master's suffix (``_R``, ``_L``, ``_SL``).
+
+Spares
+~~~~~~
+
+Spare groups are found by the names that the spare script gives them,
+``spare_N_ROLE``. Every group must hold at least two flops.
+
+* Share: the area of all group cells, tie cell included, over the standard-cell
+  area as counted for utilization.
+* Reach: every flop outside the groups, reset synchronizer flops included, lies
+  within 20 um of the centre of one group's bounding box. The distance is
+  taken from the flop's centre along x plus along y, since that is the length
+  of the wire that the respin would add.
+* Beside the scheduler: at least two groups lie wholly inside the bounding box
+  of the cells named ``u_sched.*``, grown by 20 um on every side.
+
+Note that synthesis leaves the scheduler's gates without its instance name, so
+the box is that of its registers. The bank command registers stand beside
+their banks, so the box covers about 200 um of the slice height and most
+groups inside it count. The groups beside the decision registers alone
+(``u_sched.*`` without ``bank_*``) are a stricter figure, given below.
+
+Scan shift
+~~~~~~~~~~
+
+The script first traces every chain in the final netlist: from
+``scan_in[k]`` through buffers and inverters to the ``SI`` pin of a scan flop,
+on from its ``QN``, and so on to ``scan_out[k]``. A chain through a hardened
+slice is traced in the slice netlist and joined. A fork, a loop, a chain that
+ends anywhere else, or a scan flop of the level outside every chain fails the
+check. Spare flops are left out, since they join a chain only in the respin.
+
+It then simulates the final netlist from X with the kit's cell models and no
+specify blocks. The kit ships the models for one threshold, so they are copied
+for all three, and every flop model gets 10 ps from clock to output, because
+the tree's buffers have no delay and a flop behind a deeper branch could take
+its neighbour's new value in the same edge. The testbench holds ``scan_en``,
+``scan_mode`` and the resets at 1, drives every other input low and runs all
+clocks together at 10 ns. It shifts a random pattern (seed 1) into every chain
+for 2L + 2 cycles, where L is the longest chain. A chain of L flops shows at
+its output, after each edge, the bit that entered L - 1 edges before. Since
+``SDFHx1`` drives only ``QN``, that bit is inverted once for each flop and
+inverter on the way. The script compares every bit from edge L - 1 on, which
+covers the whole first pattern as it leaves, and an unknown output fails.
+
+Flat timing
+~~~~~~~~~~~
+
+One router run for each mode and corner reads the slow or fast Liberty
+of every threshold and the SRAMs, the level's final netlist with the final
+netlists of its hardened blocks, the level's SPEF and each block's SPEF by
+``read_spef -path`` at every instance of it. It then reads the level's SDC of
+that mode, with the tree built and clocks propagated, and fails on a negative
+worst setup or hold slack in any path group. The kit has one RC set, so the
+same SPEF serves both corners. The timer reports the boundary nets as partly
+annotated, since the slice SPEF holds their inner part and the tile SPEF the
+rest, and the unused outputs of spare cells as unannotated.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+No constraint file sets ``set_max_transition -clock_path``, so there is no
+check of the slew on clock paths beyond the sign-off command's own. If a
+constraint file adds one, this page and the checks must gain one.
+
+Scheduler decision paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check times the routed slice at SS in ``func`` with its extracted
+parasitics and reports the worst setup slack from the decision registers to
+the bank command registers. Names are those of the flattened netlist, where
+packed arrays are indexed as one vector.
+
+==================================  ==========================================
+registers                           names
+==================================  ==========================================
+window valid flags (entries 0-3)    ``u_queue.entry_valid[0]`` to ``[3]``
+window group flags                  ``u_queue.entry_group[0]`` to ``[3]``
+window tags                         ``u_queue.entry_tag[0]`` to ``[35]``
+in-flight match flags               ``u_queue.window_match[*]``
+in-flight table and busy stage      ``u_sched.flight_valid``, ``flight_group``,
+                                    ``flight_tag``, ``flight_drain``
+bank commands (endpoints)           ``u_sched.bank_ce``, ``bank_we``,
+                                    ``bank_address``
+==================================  ==========================================
+
+Results
+-------
+
+The latest figures come from the final views of slice run r7. The r4 column
+was measured on the final DEF of run r4, with the netlist and parasitics that
+the sign-off command exported from it, and the r6 column on the final views of
+run r6.
+
+==============================  ===============  ===============  ===============  ============
+figure                          r4               r6               r7               target
+==============================  ===============  ===============  ===============  ============
+slice utilization               62.55% (FAIL)    59.30% (FAIL)    58.62% (FAIL)    55% to 57%
+standard-cell area              3963.4 um2       3757.6 um2       3714.7 um2
+SLVT share                      1.69%            3.47%            5.42%            at most 28%
+spare share (70 groups)         2.91% (FAIL)     3.07%            3.10%            at least 3%
+farthest flop from a group      15.1 um          15.3 um          15.3 um          20 um
+groups beside ``u_sched.*``     51               48               48               at least 2
+same, decision registers only   13               12               12               at least 2
+scan chains                     4 x 1382 flops   4 x 1382 flops   4 x 1382 flops
+bits compared, mismatches       4 x 1385, 0      4 x 1385, 0      4 x 1385, 0
+flat setup, func SS / FF        24.8 / 196.3 ps  12.7 / 194.3 ps  51.7 / 202.9 ps  0 ps
+flat hold, func SS / FF         29.8 / 14.4 ps   29.9 / 13.5 ps   29.1 / 12.3 ps   0 ps
+flat setup, shift SS / FF       3569 / 3726 ps   3567 / 3724 ps   3589 / 3733 ps   0 ps
+flat hold, shift SS / FF        29.8 / 14.4 ps   29.9 / 13.5 ps   29.1 / 12.3 ps   0 ps
+scheduler decision slack        165.4 ps         127.0 ps         166.6 ps         120 ps
+==============================  ===============  ===============  ===============  ============
+
+In r7 the scheduler's worst path starts at the in-flight table (166.6 ps).
+The group flags follow at 195.4 ps, the window valid flags at 227.8 ps, the
+match flags at 232.1 ps and the tags at 454.0 ps. In r6 the in-flight table
+had come within 7 ps of the target, so watch this figure after every change
+to the tree or the repair settings.
+
+The slice misses the utilization target in every run, by 1.6 points in r7.
+At 3,715 um2 of cells the logic strip must be about 0.9 um wider for 56%.
+
+Bad inputs
+----------
+
+Every check was seen to fail once on a bad input, made from the r7 views by
+the scripts in ``tests/faults/``. ``make check-faults`` builds them again and
+passes only if each check fails with its own ``FAIL`` line.
+
+=====================  ==============================================  =======================================
+check                  bad input                                       failure seen
+=====================  ==============================================  =======================================
+utilization            rows and die widened by 162 sites               40.01% outside 55% to 57%
+                       (``widen_rows.py``)
+channels               ``tile_wide_channel.def``, one channel 12 um,   channel of 12.000 um
+                       with ``xab_slice_outline.lef``
+SLVT share             every third cell swapped to SLVT                36.94% over 28%
+                       (``swap_to_slvt.py``)
+spares                 groups beside the scheduler and every other     0.46% share, 3813 flops out of reach,
+                       group removed (``drop_spares.py``)              0 groups beside the scheduler
+scan shift             ``SE`` of one chain flop tied low               chain 1: 698 of 1385 bits wrong
+                       (``stuck_scan_enable.py``)
+flat timing            clock period cut by 80 ps (``tight_clock.py``)  setup -28.3 ps in func at SS
+scheduler paths        the same constraints                            86.6 ps against 120 ps
+=====================  ==============================================  =======================================
+
+What is not run yet
+-------------------
+
+The tile is not routed, so ``check-tile``, ``check-scan-tile`` and
+``check-flat`` have not run on its final views. The parts that could be tried
+were:
+
+* ``check-tile`` on the tile after its clock tree, with the stand-in slice
+  view, gave channels of 4.080, 4.032 and 4.080 um, no SLVT cell among
+  39,217, and 94 spare groups. Their share was 2.45% of 6,331.6 um2, under
+  the 3% target, because the tree and repair add cells after the groups are
+  sized. The farthest flop was 16.2 um from a group.
+* The scan tracing and simulation ran through a small test top that chains two
+  copies of the r7 slice netlist with a flop, an inverter, a buffer and a
+  plain assignment between them (4 chains of up to 2765 flops, no mismatch).
+* Flat timing with ``read_spef -path`` ran on a test top that holds two copies
+  of the r7 slice netlist, each with its own parasitics (setup 55.8 ps and
+  hold 29.1 ps in func at SS, 426 boundary nets partly annotated).

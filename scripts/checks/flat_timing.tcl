@@ -1,0 +1,34 @@
+# Flat setup and hold across the hierarchy
+
+source [file join [file dirname [info script]] timing_setup.tcl]
+
+set mode $::env(CHECK_MODE)
+
+# Count the drivers without parasitics; unused spare outputs are among them
+report_parasitic_annotation
+
+# Report the worst paths each way
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+
+# Judge the worst setup and hold slack of every path group
+set failed 0
+foreach {side label} {max setup min hold} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts "FAIL: no timed $label path in $mode at $corner"
+    exit 1
+  }
+  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+  puts [format "flat %s slack %.1f ps in %s at %s" $label $slack $mode $corner]
+  if {$slack < 0} {
+    set failed 1
+  }
+}
+if {$failed} {
+  puts "FAIL: flat timing in $mode at $corner"
+  exit 1
+}
+puts "PASS: flat timing in $mode at $corner"
