@@ -370,7 +370,7 @@ control          run phases, run registers (ENC_ROWS and QBLOCKS as captured
                  counters, all in the core domain
 register file    AHB-Lite slave and registers, fabric domain
 crossings        request and acknowledge bridge, pulse synchronizer for
-                 DONE, two-stage synchronizers, core reset synchronizer
+                 DONE, bit synchronizers, core reset synchronizer
 ===============  ==============================================================
 
 Every output port comes from a flop. ``ing_ready``, ``kvl_tready``,
@@ -459,21 +459,24 @@ any bridge access      in reset, or enters reset   ERROR, HRDATA 0
 
 A START that ends with ERROR may have reached the core before its reset. It
 leaves nothing behind, because the core reset ends any run. Wait until
-CORE_RESET reads 0 and write START again.
+CORE_RESET reads 0 and write START again. A START cut by a fabric reset either
+starts its run with the CONFIG that it was sent with or does nothing, and
+STATUS.PHASE shows which once the fabric reset has ended.
 
 Status events
 ~~~~~~~~~~~~~
 
-DONE crosses from the core as a toggle event. The core-side toggle and its
-fabric-side synchronizer and edge stages are cleared only by the fabric reset,
-in the core domain through the fabric reset's synchronized copy. They keep
-their values through a core reset alone, so a core reset neither sets DONE nor
-loses an event that has already crossed. CMD_ERROR needs no event of its own.
-The core returns the reject bit with the acknowledge of the START, and the
-register file sets CMD_ERROR in the cycle in which that START completes. A
-write of 1 to a sticky bit clears it, unless an event sets it in the same
-fabric cycle, and then the set wins. A DONE event that occurs while the fabric
-reset or its copy is asserted is lost.
+DONE crosses from the core as a toggle event, which the core raises in the
+fifth cycle of the idle phase, so that DONE never reads 1 before PHASE reads
+idle. The core-side toggle and its fabric-side synchronizer and edge stages are
+cleared only by the fabric reset, in the core domain through the fabric reset's
+synchronized copy. They keep their values through a core reset alone, so a core
+reset neither sets DONE nor loses an event that has already crossed. CMD_ERROR
+needs no event of its own. The core returns the reject bit with the acknowledge
+of the START, and the register file sets CMD_ERROR in the cycle in which that
+START completes. A write of 1 to a sticky bit clears it, unless an event sets
+it in the same fabric cycle, and then the set wins. A DONE event that occurs
+while the fabric reset or its copy is asserted is lost.
 
 Throughput
 ----------
@@ -651,7 +654,7 @@ Clock-domain crossings
      - toggle pulse synchronizer, one for each event
    * - PHASE, 2 bits
      - core to fabric
-     - two-stage synchronizer for each bit, Gray coded
+     - three-stage synchronizer for each bit, Gray coded
    * - core reset copy
      - pin to fabric
      - two-stage synchronizer of ``rst_core_n``, shown as CORE_RESET
@@ -663,10 +666,17 @@ Clock-domain crossings
      - asynchronous assert, two-stage release
 
 Bridge data stays stable from before the request rises until after the
-acknowledge returns, so it is sampled only while it holds. PHASE changes one bit
-at a time, and because every phase lasts at least five core cycles the fabric
-reads either the old or the new code. A synchronizer's first stage feeds
-only its second stage.
+acknowledge returns, so it is sampled only while it holds. The command and
+CONFIG registers of the bridge are loaded only when the fabric raises a request,
+and the fabric reset does not clear them, because the core can still take a
+request for up to four core cycles after that reset asserts. PHASE changes one
+bit at a time, and because every phase lasts at least five core cycles the
+fabric reads either the old or the new code. The exception is a core reset,
+which takes the run phase straight to idle. STATUS.PHASE therefore reads idle
+while the core reset copy is asserted, and its synchronizer has three stages,
+one more than the copy, so that the copy reaches the register file no later
+than the changed phase. A synchronizer's first stage feeds only its second
+stage.
 
 Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` of
 one period of the destination clock and has ``set_false_path -hold``. There are

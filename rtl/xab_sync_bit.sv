@@ -1,6 +1,7 @@
-// Two-stage synchronizer
+// Bit synchronizer
 
 module xab_sync_bit #(
+  parameter int STAGES = 2,
   parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic clk,
@@ -9,19 +10,22 @@ module xab_sync_bit #(
   output logic q
 );
 
-  logic stage1_q;
-  logic stage2_q;
+  logic            stage1_q;
+  logic [STAGES:2] stage_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_q <= RESET_VALUE;
-      stage2_q <= RESET_VALUE;
+      stage_q <= {(STAGES - 1){RESET_VALUE}};
     end else begin
       stage1_q <= d;
-      stage2_q <= stage1_q;
+      stage_q[2] <= stage1_q;
+      for (int i = 3; i <= STAGES; i++) begin
+        stage_q[i] <= stage_q[i - 1];
+      end
     end
   end
 
-  assign q = stage2_q;
+  assign q = stage_q[STAGES];
 
 endmodule

@@ -175,14 +175,17 @@ module xab_tile (
     .fabric_up(fabric_up)
   );
 
-  xab_sync_bit #(.RESET_VALUE(PHASE_IDLE[1])) u_phase1_sync (
+  // Phase synchronizers
+  // Use three stages, so that the core reset copy, which makes STATUS show idle, is never behind
+  // the run-to-idle step of a core reset, the one phase change that flips both bits.
+  xab_sync_bit #(.STAGES(3), .RESET_VALUE(PHASE_IDLE[1])) u_phase1_sync (
     .clk(clk_fabric),
     .rst_n(rst_fabric_n),
     .d(phase[1]),
     .q(phase_fabric[1])
   );
 
-  xab_sync_bit #(.RESET_VALUE(PHASE_IDLE[0])) u_phase0_sync (
+  xab_sync_bit #(.STAGES(3), .RESET_VALUE(PHASE_IDLE[0])) u_phase0_sync (
     .clk(clk_fabric),
     .rst_n(rst_fabric_n),
     .d(phase[0]),

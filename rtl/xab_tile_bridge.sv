@@ -40,6 +40,8 @@ module xab_tile_bridge (
   logic request_sync;
   logic acknowledge_q;
   logic perform;
+  logic [6:0]  enc_rows_q;
+  logic [15:0] qblocks_q;
   logic        reject_q;
   logic [31:0] stalls_q;
   logic [15:0] blocks_q;
@@ -77,11 +79,14 @@ module xab_tile_bridge (
     end
   end
 
+  // Command and CONFIG for the core, loaded at each send
+  // The fabric reset leaves them alone, because the core can still act on a request
+  // for up to four core edges after that reset asserts and must then see the values sent.
   always_ff @(posedge clk_fabric) begin
-    if (!rst_fabric_n) begin
-      start_q <= 1'b0;
-    end else if (send) begin
+    if (rst_fabric_n & send) begin
       start_q <= send_start;
+      enc_rows_q <= config_enc_rows;
+      qblocks_q <= config_qblocks;
     end
   end
 
@@ -125,8 +130,8 @@ module xab_tile_bridge (
 
   assign command_valid = perform;
   assign command_start = start_q;
-  assign command_enc_rows = config_enc_rows;
-  assign command_qblocks = config_qblocks;
+  assign command_enc_rows = enc_rows_q;
+  assign command_qblocks = qblocks_q;
 
   assign response_reject = reject_q;
   assign response_stalls = stalls_q;

@@ -80,6 +80,9 @@ module xab_tile_control
     endcase
   end
 
+  // Phase, drain start and DONE
+  // The DONE pulse waits for the fifth cycle of idle, so that its toggle reaches the fabric
+  // after PHASE, whose synchronizer has one stage more.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase_q <= PHASE_IDLE;
@@ -95,14 +98,14 @@ module xab_tile_control
       end else if (!age_ok) begin
         age_q <= age_q + 3'd1;
       end
-      if (phase_q != PHASE_DRAIN) begin
+      if (start_accept) begin
         drain_sent_q <= 1'b0;
       end else if (drain_go_next) begin
         drain_sent_q <= 1'b1;
       end
       run_start_q <= start_accept;
       drain_go_q <= drain_go_next;
-      done_q <= (phase_q == PHASE_DRAIN) & (phase_next == PHASE_IDLE);
+      done_q <= (phase_q == PHASE_IDLE) & drain_sent_q & (age_q == 3'd3);
     end
   end
 

@@ -61,6 +61,7 @@ module xab_tile_regs
   logic        error_next;
   logic        error_event;
   logic        start_skipped;
+  logic [1:0]  status_phase;
   logic [31:0] read_value;
 
   assign address_phase = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -81,12 +82,15 @@ module xab_tile_regs
   assign done_next = done_event | (done_q & !(status_write & ahb_hwdata[8]));
   assign error_next = error_event | (error_q & !(status_write & ahb_hwdata[9]));
 
+  // Show idle while the core reset copy is low
+  assign status_phase = core_up ? phase : PHASE_IDLE;
+
   // Read data, with this cycle's writes already applied
   always_comb begin
     case (offset)
       REG_ID: read_value = ID_VALUE;
       REG_CONFIG: read_value = {qblocks_next, 9'd0, enc_rows_next};
-      REG_STATUS: read_value = {22'd0, error_next, done_next, 5'd0, !core_up, phase};
+      REG_STATUS: read_value = {22'd0, error_next, done_next, 5'd0, !core_up, status_phase};
       default: read_value = '0;
     endcase
   end
