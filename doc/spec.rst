@@ -229,11 +229,13 @@ decision starts from flops. The flags cover the decisions of cycles c-4 to
 c-1. A beat with the tag of the decision of c-5 needs no flag, because that
 beat's group is busy under rule 1.
 
-.. admonition:: Pending: wait of the oldest beat in A0
-
-   In A0 younger beats can pass the oldest waiting beat several times. This
-   paragraph gives the bound on that wait that the cycle-level pipeline model
-   finds, and the beat sequence that reaches it.
+The wait of the oldest beat is bounded. The cycle-level pipeline model
+(queue of four, window of three, eight tags) finds that at most five younger
+beats pass the oldest waiting beat and that it waits at most seven cycles as
+the oldest; limits of four passes or six cycles fail in the model. The
+sequence that reaches the bound is given in the description of the protocol
+models. The model is smaller than the slice (queue of ten, window of four), so
+the bound is shown for the model's size only.
 
 Input queue and ready loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
