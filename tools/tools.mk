@@ -1,0 +1,22 @@
+# Team tools
+
+SYNTHESIS := gatesyn
+ROUTER := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# Synthesis of the slice: output folder, SDC, then the sources
+SLICE_SYNTH = $(SYNTHESIS) tools/synth/xab_slice.tcl
+
+# The flow's stages and own scripts run in the router, which keeps its own database format
+FLOW_TOOL = OPENROAD_EXE=$(ROUTER)
+LAYOUT_SCRIPT = $(ROUTER) -exit -no_init -threads 4
+
+# Bound the slice's clock tree, whose builder otherwise spends skew on timing,
+# and repair the routed slice on extracted wires
+SLICE_FLOW_TOOL = $(FLOW_TOOL) \
+	CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 25 -max_slew 50" \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_slice_post_route.tcl
+
+# Equivalence of a layout netlist against the RTL: work folder, netlist, synthesis stages, then the sources
+SLICE_EQUIV = tools/equiv/xab_slice.sh
