@@ -1,0 +1,13 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+slice-r1,route,25.2,0,10.0,3,7,
+slice-r2,route,31.3,0,10.0,8,0,3778
+slice-r4,final,33.3,0,14.4,11,0,3963
+slice-r6,final,27.4,0,13.1,,0,3758
+slice-r7,final,53.2,0,12.2,,0,
+tile-r1,place,,,,,,4564
+tile-r2,place,-483.3,-9107,,,,4778
+tile-r3,place,-6.8,-6.8,,,,4699
+tile-r4,place,-219.2,-11638,,,,5343
+tile-r5,place,21.3,0,,,,5183
+tile-r6,place,-1.9,-1.9,,,,5299
+tile-r7,cts,-216.1,,-238.3,,,
