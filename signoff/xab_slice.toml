@@ -47,6 +47,10 @@ load_ff = 5
 [[macro]]
 name = "fakeram_256x64"
 
+# K/V buffer of the tile around the slice in the bench
+[[macro]]
+name = "fakeram_256x128"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,0 +1,40 @@
+# Crayfish-XAB tile build
+
+SHELL := /bin/bash
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all ci model model-test signoff bench-slice bench-tile early-tile
+
+all: signoff
+
+# Team tools and the flow stages of each level
+include tools/tools.mk
+include flow/xab_slice/xab_slice.mk
+include flow/xab_tile/xab_tile.mk
+include scripts/checks/checks.mk
+
+# Reference model tests
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Protocol models, outside CI
+model:
+	bash model/murphi/run.sh build/model
+
+# Function checks at both levels
+# Function checks at both levels: bench, coverage and mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+SIGNOFF_CORES ?= 6
+
+bench-tile:
+	$(SIGNOFF) run signoff/xab_tile.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function-xab_tile
+
+bench-slice:
+	$(SIGNOFF) run signoff/xab_slice.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function-xab_slice
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
