@@ -15,6 +15,15 @@ sdc = ["constraints/xab_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/xab_tile_shift.sdc"]
 
+# Ports and modes that the interface budgets leave open (clocks, resets, scan in
+# func, the buses in shift) take the tester's share of the period
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 # K/V buffer and the slices' banks
 [[macro]]
 name = "fakeram_256x128"
