@@ -8,6 +8,9 @@ SIMULATOR := poppy
 # Synthesis of the slice: output folder, SDC, then the sources
 SLICE_SYNTH = $(SYNTHESIS) tools/synth/xab_slice.tcl
 
+# Synthesis of the tile with the slices as black boxes
+TILE_SYNTH = $(SYNTHESIS) tools/synth/xab_tile.tcl
+
 # The flow's stages and own scripts run in the router, which keeps its own database format
 FLOW_TOOL = OPENROAD_EXE=$(ROUTER)
 LAYOUT_SCRIPT = $(ROUTER) -exit -no_init -threads 4
