@@ -2,7 +2,7 @@ Tile run r6: placed tile with the slice views
 =============================================
 
 Run r6 placed the tile netlist of 16,161 cells (8,205 registers) against
-slice views written from the slice's routed layout, one corner a session.
+slice views written from the slice's routed layout, one corner at a time.
 Three changes since r5 decided the result.
 
 Slice outputs. The slice drives its outputs from inside its own block, and
@@ -56,6 +56,21 @@ The worst path is the slice reset: the slice view asks for ``rst_core_n``
 within 190 ps of the edge, because the reset fans out across the slice. The
 eight remaining slew faults are the slice's own ``scan_out[2]`` pins (478 ps
 at no load in the slow view) and the top buffers behind them.
+
+Run r6b. Fixing the net at each slice output pin (see r9) changed repair
+elsewhere, and the slice resets fell to -106 ps in the same placement, since
+the synchronized reset that feeds them also reaches every synchronous reset
+of the top. The four slice pins now hang on a buffer of their own at the
+synchronizer's output gate::
+
+  u_slice0/rst_core_n (xab_slice)       189.37  192.22   -2.85 (VIOLATED)
+  u_slice3/rst_core_n (xab_slice)       190.23  187.90    2.33 (MET)
+  utilization: north band 1361 um2 of cells in 2992 um2, 45.5%
+  utilization: south band 3546 um2 of cells in 8101 um2 beside the SRAMs, 43.8%
+
+Ten slew faults remain on five slice output nets, the buffer at each pin
+included: ``scan_out[2]`` of every slice and ``dr_data[38]`` of slice 0
+(261 ps at no load).
 
 Not checked here: hold, which waits for the tree, and the K/V SRAM timing
 beyond its typical view. All figures rest on slice views that are not yet

@@ -59,13 +59,13 @@ export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PRE_RESIZE_TCL = $(TILE_FLOW_DIR)/slice_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/post_place.tcl
 
 # Spares
 # Two groups stand beside the register file for the sticky status bit of the respin.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
-export PRE_RESIZE_TCL = $(TILE_FLOW_DIR)/slice_buffers.tcl
-export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/pre_detail_place.tcl
-export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/post_place.tcl
 export SPARE_SHARE = 0.03
 export SPARE_REACH = 20
 export SPARE_CLOCK = clk_core

@@ -64,11 +64,13 @@ foreach {left right} $edges {
 }
 
 # Fix the macros and report where they went
-foreach inst [concat [dict values $slices] [lmap pair [dict values $srams] {dict values $pair}]] {
-  foreach macro $inst {
-    $macro setPlacementStatus FIRM
-    set box [$macro getBBox]
-    puts [format "macro_place: %-24s %-4s %8.3f %8.3f" [$macro getName] [$macro getOrient] \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  }
+set macros [dict values $slices]
+dict for {column pair} $srams {
+  lappend macros {*}[dict values $pair]
+}
+foreach macro $macros {
+  $macro setPlacementStatus FIRM
+  set box [$macro getBBox]
+  puts [format "macro_place: %-24s %-4s %8.3f %8.3f" [$macro getName] [$macro getOrient] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }

@@ -53,18 +53,45 @@ foreach left $macros {
   }
 }
 
-# Count standard-cell area over the core less the macros
-set cell_area 0
+# Count standard-cell area in each band and over the core less the macros
+set slice_bottom 1e12
+set slice_top 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && ![$master isFiller]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[[$inst getMaster] getName] eq "xab_slice"} {
+    set box [$inst getBBox]
+    set slice_bottom [expr {min($slice_bottom, [$box yMin])}]
+    set slice_top [expr {max($slice_top, [$box yMax])}]
   }
 }
+set area {north 0.0 row 0.0 south 0.0}
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master getName] eq "fakeram_256x128"} {
+    set sram_area [expr {$sram_area + $size}]
+  }
+  if {[$master isBlock] || [$master isFiller]} continue
+  set y [lindex [$inst getLocation] 1]
+  set band [expr {$y >= $slice_top ? "north" : ($y < $slice_bottom ? "south" : "row")}]
+  dict set area $band [expr {[dict get $area $band] + $size}]
+}
+set cell_area [expr {[dict get $area north] + [dict get $area row] + [dict get $area south]}]
 set core [$block getCoreArea]
 set core_area [expr {double([$core getDX]) * [$core getDY]}]
+set north_area [expr {double([$core getDX]) * ([$core yMax] - $slice_top)}]
+set south_area [expr {double([$core getDX]) * ($slice_bottom - [$core yMin]) - $sram_area}]
+proc square_microns {value} {
+  global dbu
+  return [expr {$value / $dbu / $dbu}]
+}
+puts [format "utilization: north band %.0f um2 of cells in %.0f um2, %.1f%%" [square_microns [dict get $area north]] \
+  [square_microns $north_area] [expr {100.0 * [dict get $area north] / $north_area}]]
+puts [format "utilization: south band %.0f um2 of cells in %.0f um2 beside the SRAMs, %.1f%%" \
+  [square_microns [dict get $area south]] [square_microns $south_area] [expr {100.0 * [dict get $area south] / $south_area}]]
+puts [format "utilization: slice row %.0f um2 of cells in the channels and edge strips" [square_microns [dict get $area row]]]
 puts [format "utilization: %.0f um2 of cells in %.0f um2 of core less %.0f um2 of macros, %.1f%%" \
-  [expr {$cell_area / $dbu / $dbu}] [expr {$core_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] \
+  [square_microns $cell_area] [square_microns $core_area] [square_microns $macro_area] \
   [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
 
 # Count the pins of each port group on each edge

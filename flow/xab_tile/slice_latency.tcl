@@ -2,7 +2,7 @@
 
 # The slice views time their ports from the clock pin, through the slice's own tree. The top's
 # tree clocks the pins early by that insertion delay, so until it is built, take the delay off
-# at the pins; a propagated clock ignores this latency.
+# at the pins. The clock tree step removes this latency again.
 set view [open $::env(SLICE_VIEWS)/xab_slice_slow.lib]
 set text [read $view]
 close $view

@@ -46,8 +46,8 @@ tile-floorplan: $(TILE_NETLIST)
 tile-place: tile-floorplan
 	$(TILE_FLOW) place
 	$(call tile_def,3_place)
-	LAYOUT_DB=$(TILE_RESULTS)/3_place.odb TILE_CONSTRAINTS=$(CURDIR)/constraints SLICE_VIEWS=$(SLICE_VIEWS) \
-		$(LAYOUT_SCRIPT) flow/xab_tile/report_placed.tcl \
+	set -o pipefail; LAYOUT_DB=$(TILE_RESULTS)/3_place.odb TILE_CONSTRAINTS=$(CURDIR)/constraints \
+		SLICE_VIEWS=$(SLICE_VIEWS) $(LAYOUT_SCRIPT) flow/xab_tile/report_placed.tcl \
 		| tee $(TILE_REPORTS)/3_place_summary.log
 
 tile-cts: tile-place
