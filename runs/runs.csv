@@ -11,3 +11,13 @@ tile-r4,place,-219.2,-11638,,,,5343
 tile-r5,place,21.3,0,,,,5183
 tile-r6,place,-1.9,-1.9,,,,5299
 tile-r7,cts,-216.1,,-238.3,,,
+tile-r8,cts,3.6,0,10.0,,,
+tile-r9,final,60.8,0,9.2,2,0,5366
+tile-r10,place,17.5,0,,,,5309
+tile-r11,final,68.1,0,7.5,3,0,5514
+slice-r8,final,35.0,0,12.8,,0,3408
+slice-r9,final,26.8,0,13.0,,0,3438
+slice-r10,final,26.4,0,13.9,4,0,3405
+tile-r6b,place,-2.9,-2.9,,,,5301
+slice-r11,final,26.4,0,13.9,,0,3405
+slice-r12,final,50.1,0,12.2,5,0,3424

@@ -157,7 +157,7 @@ close $report
 # and the buffers are kept from the buffer removal ahead of timing-driven placement.
 set enable_net [port_net $block scan_en]
 set tree_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
-set tree_fanout 24
+set tree_fanout 16
 set loads {}
 foreach iterm [$enable_net getITerms] {
   lassign [[$iterm getInst] getLocation] x y
@@ -170,9 +170,9 @@ while {[llength $loads] > $tree_fanout} {
   set next {}
   for {set start 0} {$start < [llength $ordered]} {incr start $tree_fanout} {
     set group [lrange $ordered $start [expr {$start + $tree_fanout - 1}]]
-    set name "scan_en_tree_${level}_[llength $next]"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $tree_buffer $name]
+    set name "${level}_[llength $next]"
+    set net [odb::dbNet_create $block "scan_en_$name"]
+    set buffer [odb::dbInst_create $block $tree_buffer "scan_en_buffer_$name"]
     set sum_x 0
     set sum_y 0
     foreach item $group {

@@ -24,11 +24,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The bank column fills the west side of the core from top to bottom (1248 rows,
-# 336.96 um). The logic strip east of it holds the final cells at 56%: 3,758 um2
-# of cells with scan, spares, taps, tree and repair buffers need 6,711 um2 beside
-# the 5,618 um2 of banks, so the core is 678 sites (36.612 um) wide.
-export DIE_AREA ?= 0 0 37.476 338.04
-export CORE_AREA ?= 0.432 0.54 37.044 337.50
+# 336.96 um). The logic strip east of it holds the final cells at 56%: 3,408 um2
+# of cells with scan, spares, taps, tree and repair buffers need 6,086 um2 beside
+# the 5,618 um2 of banks. The core is 648 sites (34.992 um) wide, three more than
+# that, since a narrower strip needs a few more repair buffers.
+export DIE_AREA ?= 0 0 35.856 338.04
+export CORE_AREA ?= 0.432 0.54 35.424 337.50
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
 export MACRO_ROWS_HALO_X = 0.5

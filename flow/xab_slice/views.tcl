@@ -3,6 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
 
 # Read one corner only, so that each view keeps its own clock-to-output
 set corner_process [dict get {slow SS fast FF typical TT} $corner]

@@ -87,14 +87,13 @@ ci-slice: slice-place
 	$(SIGNOFF) run signoff/xab_slice.toml -j 4 --early $(SLICE_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.def
 
-# Abstract views for the tile, one corner a session
-SLICE_VIEW_STAGE ?= 3_place
-SLICE_VIEW_CLOCKED ?= 0
+# Abstract views for the tile, one corner a session, from the final layout with its tree
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_CLOCKED ?= 1
 
-slice-views: slice-place
-	mkdir -p $(SLICE_BUILD)/views
+slice-views: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 	for corner in slow fast typical; do \
-		LAYOUT_DB=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_BUILD)/views \
+		LAYOUT_DB=$< VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_BUILD)/views \
 		VIEW_CLOCKED=$(SLICE_VIEW_CLOCKED) SLICE_SDC=$(SLICE_SDC) \
 		$(LAYOUT_SCRIPT) flow/xab_slice/views.tcl || exit 1; \
 	done
