@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BENCH_BUILD:-/var/cache/xab/tb/bench}
+build=${BENCH_BUILD:-$root/build/bench}
 period=${PERIOD_NS:-1.176}
 jobs=${BENCH_JOBS:-2}
 tests=${BENCH_TESTS:-"workload conflict_free padding backpressure fp_special order ahb reset_core reset_fabric reset_both"}

@@ -3,7 +3,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${XCHECK_BUILD:-/var/cache/xab/tb/xcheck}
+build=${XCHECK_BUILD:-$root/build/xcheck}
 period=${PERIOD_NS:-1.176}
 seed=${XCHECK_SEED:-7}
 rtl=${XCHECK_RTL:-"$root/rtl/xab_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/xab_pkg.sv$' | tr '\n' ' ')"}
