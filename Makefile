@@ -35,6 +35,10 @@ bench-tile:
 bench-slice:
 	$(SIGNOFF) run signoff/xab_slice.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function-xab_slice
 
+# Full rebuild and sign-off, outside CI
+signoff:
+	bash scripts/signoff.sh
+
 # Continuous integration
 ci:
 	bash scripts/ci.sh

@@ -16,7 +16,7 @@ Running the testbench
 ---------------------
 
 ``tools/sim/run_bench.sh`` builds the bench with Verilator (``--binary
---timing``) in ``/var/cache/xab/tb/bench`` and runs every run from the
+--timing``) in ``build/bench`` and runs every run from the
 project's root, with ``+period_ns=1.176`` last, as sign-off does. A run passes
 when its last bench line is ``BENCH PASS`` and no line says ``BENCH FAIL``.
 Each run takes under two seconds, and all ten take about five. You can pick
