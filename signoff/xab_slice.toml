@@ -52,6 +52,11 @@ name = "fakeram_256x64"
 name = "fakeram_256x128"
 
 # Scan
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice's reset arrives synchronized from the tile, where scan_mode holds it inactive, so the slice has nothing of its own to hold in test mode"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
