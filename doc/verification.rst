@@ -19,7 +19,7 @@ Running the testbench
 --timing``) in ``build/bench`` and runs every run from the
 project's root, with ``+period_ns=1.176`` last, as sign-off does. A run passes
 when its last bench line is ``BENCH PASS`` and no line says ``BENCH FAIL``.
-Each run takes under two seconds, and all ten take about five. You can pick
+Each run takes under three seconds, and all ten take about seven. You can pick
 runs with ``BENCH_TESTS`` and another period with ``PERIOD_NS``.
 
 ``tools/sim/xcheck.sh`` runs the bench in the four-state simulator: the
@@ -155,7 +155,10 @@ order             block 0 in the conflict-free order with bubbles, which must  R
                   never stall; blocks opening with the previous block's last
                   tags in reverse (equal tags 1 to 15 beats apart); the last
                   block ending on tag (0, 0, 0) after a 20-cycle gap; a run
-                  of two blocks of equal-tag runs
+                  of two blocks of equal-tag runs; the worst-wait trace of
+                  the pipeline model against a reference run; a final block
+                  ending on three beats of tag (0, 0, 0), in every slice and
+                  in slice 0 alone
 ahb               every register and field, byte access and ignored address    R4, R6, R7,
                   bits, deselected and idle transfers, unused offsets, CONFIG  S3
                   writes and START during a run (CMD_ERROR, new CONFIG used
@@ -172,12 +175,16 @@ reset_core        core reset at the minimum length in load, run and drain at   R
                   phase (no ingress) across a core reset at eight offsets
                   0.25 ns apart, every PHASE run or idle; START and a STALLS
                   read while held in reset (ERROR); a core reset after a
-                  finished run with DONE cleared (no DONE); a core reset in
-                  each of ten cycles of a STALLS read and of a START
+                  finished run with DONE cleared (no DONE), with the DONE
+                  toggle high and low; a core reset in each of ten cycles
+                  of a STALLS read and of a START, and at 57 offsets
+                  0.25 ns apart across a START
 reset_fabric      fabric reset in load and run (the run finishes, DONE set,    R4, R7
                   CONFIG written in the first cycle after release reads
                   back); a fabric reset in each of ten cycles of a START
-                  and of a STALLS read
+                  and of a STALLS read; a fabric reset at the minimum length
+                  in each of the first four cycles of a START with ENC_ROWS
+                  37 and QBLOCKS 1, twice
 reset_both        both resets together in load, run and drain, then START      R3, R4
                   (ERROR) and ID read in the first cycle; both in each cycle
                   of a START and of a STALLS read
@@ -188,6 +195,91 @@ with a complete run. A START that a fabric reset cuts may or may not have
 reached the core. The bench accepts either, but a run that starts must finish
 with correct data, and one that does not start must leave the counters of the
 previous run.
+
+Counterexamples of the protocol models
+--------------------------------------
+
+Each trace of *Protocol models*, section Counterexamples for the testbench, is
+a directed case of one run. None was driven exactly by an earlier case. The
+bridge sweeps use QBLOCKS 0, where a CONFIG read as zero looks the same as the
+one sent, and they accept any response to a START cut by a core reset. The
+earlier core reset after a finished run came after an even number of drains,
+when a DONE toggle cleared by that reset makes no event. No run sent the
+worst-wait trace into an empty slice, and no final block ended on a beat that
+waits for its own tag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - counterexample
+     - run
+     - what the bench checks
+   * - Fourth pass in B0 as first patched
+     - none
+     - not built yet (B0)
+   * - Worst case in A0
+     - ``order``
+     - the sums, and a drain that starts at most two cycles later than in
+       the reference run
+   * - Fabric reset with a request in the core synchronizer
+     - ``reset_fabric``
+     - a run that starts has one broadcast pass, one query block and rows
+       37 to 63 drained as zero; one that does not start leaves PHASE idle
+       and the sticky bits clear; no load beat is taken in the next 600
+       cycles, and the next START runs normally
+   * - Core reset after the core took a START
+     - ``reset_core``
+     - an OKAY only within three fabric edges of the fall of
+       ``rst_core_n``, both ERROR and OKAY in the sweep, no load beat taken
+       in the 400 cycles after CORE_RESET clears, PHASE idle
+   * - Core reset after DONE
+     - ``reset_core``
+     - DONE and CMD_ERROR read 0 after the reset, with the DONE toggle
+       high and low
+   * - Drain start with the last write outstanding
+     - ``order``
+     - the sums, with tag (0, 0, 0) as the first word drained
+
+The worst-wait trace is sent at the end of the final block (ENC_ROWS 64,
+QBLOCKS 1), 40 idle cycles after a conflict-free prefix of 502 beats, so every
+slice starts it empty. ``bc_ready`` and ``drn_tready`` stay high. The issue
+cycle cannot be seen at the ports, but the oldest beat is the last of the trace
+to issue (cycle 17), and the drain starts a fixed number of cycles after the
+last write. A reference run sends the trace's last beat alone, which issues in
+cycle 15, so the drain of the trace must start at most two cycles later,
+counted from the ``ing_last`` handshake. The bench measures 25 and 23 cycles.
+Both runs fail if the broadcast was still running when the trace began,
+because the drain start would then not follow the last write. The slice window
+of four gives the same issue cycles for this trace as the model's window of
+three.
+
+The final block of the drain case ends on three beats of tag (0, 0, 0) in
+consecutive cycles, with ``bc_ready`` and ``drn_tready`` high, once with
+ENC_ROWS 64 and once with ENC_ROWS 1, where only slice 0 takes them. The third
+beat waits for the second and the second for the first, and its credit returns
+four cycles before its write. On a broken copy whose drain start leaves out
+``ctl_idle``, the drain read of that word still came after the write, because
+the credit path and the busy group delay it enough, and the case passed. The
+ports cannot show that fault. A drain start that also leaves out the credits
+stops ``order`` in its first run at the slice assertion that beats and drain
+reads never meet in the window.
+
+The fabric reset is asserted 0.1 ns after one of the first four fabric edges of
+the START, counted from its address phase. After the second edge the request is
+up, so the core's first stage takes it while the fabric reset clears it. The
+run then starts with the CONFIG that the START was sent with.
+
+The core reset sweep steps the fall of ``rst_core_n`` from 1.15 ns to 15.15 ns
+after the address phase of a START, with QBLOCKS 0. The fabric's copy of the
+core reset asserts at the second fabric edge after the fall and wins over an
+acknowledge that arrives at the same edge, so an OKAY must end the transfer by
+the third edge. A few offsets fall after the core has taken the command and
+before the fabric samples the acknowledge, and those end with ERROR.
+
+The DONE case opens ``reset_core`` with two runs of QBLOCKS 0, each followed
+by a core reset at the minimum length once DONE has been cleared, so that one
+of the resets meets the DONE toggle high.
 
 Own checks
 ----------
@@ -209,28 +301,39 @@ BLOCKS snapshot loaded in every cycle       ``ahb``: ``BLOCKS snapshot 8 counts 
 ``bc_valid`` kept through a core reset      ``reset_core``: ``core port active in reset: ... bc_valid 1 ...``
 sticky bit of the addition dropped          ``fp_special``: ``drain beat 0 kind 0 row 2 element 2: 37f4,
                                             expected 37f5``
+only the two oldest window entries issue    ``order``: ``last beat of the worst-wait trace issued 2 cycles
+                                            after trace cycle 17``
+bridge CONFIG cleared by the fabric reset   ``reset_fabric``: ``drain beat before the last query block was
+                                            taken``, after ``fabric reset 1 cycles into START: run started``
+DONE toggle cleared by the core reset       ``reset_core``: ``sticky bits 01 after a core reset behind
+                                            finished run 1``
+acknowledge ahead of the core reset copy    ``reset_core``: ``START at reset offset 5.15 ns ended OKAY 4
+                                            fabric edges after rst_core_n fell``
+bridge request kept through a core reset    ``reset_core``, START sweep moved to the front: ``kvl_tready taken
+                                            a beat outside a load``
 ==========================================  ==========================================================
 
 Results
 -------
 
-All ten runs pass on the RTL as committed. Together they take about five
-seconds.
+All ten runs pass on the RTL as committed. Together they take 6.9 s on two
+threads, after a build of about three and a half minutes.
 
-=============  ======  ===========================================================
-run            result  figure
-=============  ======  ===========================================================
-workload       pass    ``sustained_block_cycles`` 516 (limit 640), ``adder_lanes`` 8
-conflict_free  pass    ``conflict_free_block_cycles`` 512 (limit 512)
-padding        pass
-backpressure   pass
-fp_special     pass
-order          pass
-ahb            pass
-reset_core     pass
-reset_fabric   pass
-reset_both     pass
-=============  ======  ===========================================================
+=============  ======  ======  ===========================================================
+run            result  time    figure
+=============  ======  ======  ===========================================================
+workload       pass    0.1 s   ``sustained_block_cycles`` 516 (limit 640), ``adder_lanes`` 8
+conflict_free  pass    0.1 s   ``conflict_free_block_cycles`` 512 (limit 512)
+padding        pass    0.3 s
+backpressure   pass    0.5 s
+fp_special     pass    0.2 s
+order          pass    0.4 s   worst-wait drain 25 cycles, reference 23; drain cases 35 and 33
+ahb            pass    1.3 s
+reset_core     pass    2.4 s   core reset across START: 20 ERROR, 37 OKAY
+reset_fabric   pass    1.0 s   fabric reset in START: no run after the first edge, a run
+                               after the second to fourth, in both passes
+reset_both     pass    0.6 s
+=============  ======  ======  ===========================================================
 
 Mutants
 -------
@@ -286,7 +389,10 @@ What is not covered
 The queue occupancy assertion of finding R2 needs the slice's queue, which the
 bench cannot see, so R2 is covered only through the two block figures and the
 equal-tag blocks. R8 and R9 are timing and power-grid findings and are covered
-by sign-off. S4 and S5 belong to revision B0, which is not built yet. The W1C
+by sign-off. S4 and S5 belong to revision B0, which is not built yet, and so
+does the protocol models' trace of a fourth pass in B0 as first patched. The
+``ctl_idle`` term of the drain start does not show at the ports, as the drain
+case above explains. The W1C
 sweep proves that the clear was issued before, at and after the cycle that sets
 DONE, but the bench cannot tell from the ports which offset met that cycle, so
 a clear that wins over a set in the same cycle is not told apart from a clear
