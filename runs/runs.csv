@@ -21,3 +21,9 @@ slice-r10,final,26.4,0,13.9,4,0,3405
 tile-r6b,place,-2.9,-2.9,,,,5301
 slice-r11,final,26.4,0,13.9,,0,3405
 slice-r12,final,50.1,0,12.2,5,0,3424
+slice-r13,final,28.6,0,13.4,6,0,3386
+slice-r14,final,28.6,0,13.4,6,0,3386
+tile-r12,cts,-317.5,,10.0,,,
+tile-r13,final,54.9,0,8.7,3,0,5581
+tile-r14,final,91.1,0,9.2,3,0,
+tile-r15,final,67.1,0,10.4,3,0,5501

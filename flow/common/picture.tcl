@@ -10,8 +10,13 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
+# Scale the die to the picture height
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set resolution [expr {double([$die dy]) / [$block getDbUnitsPerMicron] / $::env(PICTURE_HEIGHT)}]
+
 # Draw cells and macros without the supply straps
-save_image -width $::env(PICTURE_WIDTH) \
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_FILE)

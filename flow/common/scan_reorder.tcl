@@ -16,6 +16,11 @@ if {[dict size $chains] == 0} {
   utl::error FLW 61 "No scan chains in $chain_file."
 }
 
+set not_last ""
+if {[info exists ::env(SCAN_NOT_LAST)]} {
+  set not_last $::env(SCAN_NOT_LAST)
+}
+
 # Order each chain by clock leaf, so that neighbours in a chain share one leaf
 # Flops of one leaf follow each other in their placed order, and the leaves follow the
 # place of their first flop. A chain then crosses between leaves, where skew asks for
@@ -40,15 +45,27 @@ dict for {chain names} $chains {
   $buffer setDoNotTouch 0
   [$buffer findITerm A] disconnect
 
+  set ordered [concat {*}[dict values $leaves]]
+
+  # Keep synchronizer first stages off the chain end, as the stitching does
+  if {$not_last ne ""} {
+    set end [expr {[llength $ordered] - 1}]
+    while {$end >= 0 && [string match $not_last [[lindex $ordered $end] getName]]} {
+      incr end -1
+    }
+    if {$end < 0} {
+      utl::error FLW 62 "Scan chain $chain holds only flops that match $not_last."
+    }
+    set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
+  }
+
   set previous $head
   set position 0
-  dict for {leaf members} $leaves {
-    foreach flop $members {
-      [$flop findITerm SI] connect $previous
-      lappend lines "$chain\t$position\t[$flop getName]\t[expr {$position % 2}]"
-      set previous [[$flop findITerm QN] getNet]
-      incr position
-    }
+  foreach flop $ordered {
+    [$flop findITerm SI] connect $previous
+    lappend lines "$chain\t$position\t[$flop getName]\t[expr {$position % 2}]"
+    set previous [[$flop findITerm QN] getNet]
+    incr position
   }
   [$buffer findITerm A] connect $previous
   $buffer setDoNotTouch 1

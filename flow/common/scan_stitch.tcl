@@ -88,9 +88,18 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
+# Chains take the scan ports from SCAN_FIRST_PORT on, since lower ports can belong to blocks
+set port 0
+if {[info exists ::env(SCAN_FIRST_PORT)]} {
+  set port $::env(SCAN_FIRST_PORT)
+}
+set not_last ""
+if {[info exists ::env(SCAN_NOT_LAST)]} {
+  set not_last $::env(SCAN_NOT_LAST)
+}
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain\tposition\tinstance\tinversions"
-set port 0
 foreach entry $domains {
   lassign [split $entry :] clock chains
   if {![dict exists $flops $clock]} {
@@ -110,6 +119,20 @@ foreach entry $domains {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
+
+    # Keep synchronizer first stages off the chain end
+    # At the end a first stage would drive the scan output port, which the crossing check refuses.
+    if {$not_last ne ""} {
+      for {set end $last} {$end >= $first} {incr end -1} {
+        if {![string match $not_last [[lindex $placed $end 2] getName]]} {
+          break
+        }
+      }
+      if {$end < $first} {
+        utl::error FLW 22 "Scan chain $port holds only flops that match $not_last."
+      }
+      set placed [linsert [lreplace $placed $end $end] $last [lindex $placed $end]]
+    }
     set previous [port_net $block "scan_in\[$port\]"]
     set position 0
     foreach item [lrange $placed $first $last] {

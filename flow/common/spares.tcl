@@ -3,14 +3,12 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 set share $::env(SPARE_SHARE)
 set reach [expr {$::env(SPARE_REACH) * $dbu}]
 set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
 set near_pattern $::env(SPARE_NEAR)
 set near_count $::env(SPARE_NEAR_COUNT)
-set halo [expr {round(1.0 * $dbu)}]
 
 # One group: two scan flops, two-input gates, an inverter, an AOI, an OAI, an XOR and a buffer
 set group_cells {
@@ -63,38 +61,47 @@ foreach inst [$block getInsts] {
     incr near_found
   }
 }
-set groups [expr {int(ceil($share * $cell_area / $group_area))}]
+
+# Size the spares for the final cell area
+# The tree, repair and hold buffers come after this step and grow the cell area by
+# SPARE_GROWTH, and the groups themselves count in the area that the share is taken of.
+set growth $::env(SPARE_GROWTH)
+set groups [expr {int(ceil($share * $growth * $cell_area / (1.0 - $share) / $group_area))}]
 if {$near_found == 0} {
   utl::error FLW 31 "No cell matches $near_pattern for the spares beside it."
 }
 
-proc in_macro {block x y halo} {
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
-      return 1
+# Cover the flops first
+# Each flop that has no group within three quarters of the reach gets one of its own.
+set cover [expr {$reach * 3 / 4}]
+set places {}
+foreach flop [lsort -command {apply {{a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+  }}} $flops] {
+  lassign [$flop getLocation] fx fy
+  set covered 0
+  foreach place $places {
+    lassign $place x y
+    if {abs($fx - $x) + abs($fy - $y) <= $cover} {
+      set covered 1
+      break
     }
   }
-  return 0
+  if {!$covered} {
+    lappend places [list $fx $fy]
+  }
 }
 
-# Spread the other groups on the coarsest square grid over the logic that holds enough of them
-set others [expr {$groups - $near_count}]
-set places {}
-for {set pitch [expr {round(40.0 * $dbu)}]} {$pitch >= $dbu} {incr pitch [expr {-$dbu / 4}]} {
-  set places {}
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-      if {![in_macro $block $x $y $halo]} {
-        lappend places [list $x $y]
-      }
-    }
-  }
-  if {[llength $places] >= $others} {
-    break
+# Spread the rest of the share over the flops, every so many in placement order
+set others [expr {$groups - $near_count - [llength $places]}]
+if {$others > 0} {
+  set stride [expr {max(1, [llength $flops] / $others)}]
+  for {set index 0} {$index < [llength $flops] && $others > 0} {incr index $stride} {
+    lassign [[lindex $flops $index] getLocation] fx fy
+    lappend places [list $fx [expr {$fy + round(1.08 * $dbu)}]]
+    incr others -1
   }
 }
 

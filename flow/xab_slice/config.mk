@@ -24,10 +24,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The bank column fills the west side of the core from top to bottom (1248 rows,
-# 336.96 um). The logic strip east of it holds the final cells at 56%: 3,408 um2
-# of cells with scan, spares, taps, tree and repair buffers need 6,086 um2 beside
-# the 5,618 um2 of banks. The core is 648 sites (34.992 um) wide, three more than
-# that, since a narrower strip needs a few more repair buffers.
+# 336.96 um). The logic strip east of it holds the final cells at 56%: 3,458 um2
+# of cells with scan, spares, taps, tree, port and repair buffers need 6,176 um2
+# beside the 5,618 um2 of banks, and the core of 648 sites (34.992 um) leaves
+# 6,173 um2.
 export DIE_AREA ?= 0 0 35.856 338.04
 export CORE_AREA ?= 0.432 0.54 35.424 337.50
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
@@ -51,11 +51,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/output_buffers.tcl
+export OUTPUT_BUFFER_PORTS = *
 
 # Spares
 # Two groups stand beside the scheduler for the pass-over count of the respin.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_SHARE = 0.03
+export SPARE_GROWTH = 1.15
 export SPARE_REACH = 20
 export SPARE_CLOCK = clk_core
 export SPARE_NEAR = u_sched*

@@ -30,7 +30,7 @@ slice_timing = LAYOUT_DB=$(SLICE_RESULTS)/$(1).odb SLICE_SDC=$(SLICE_SDC) SCHEDU
 	$(LAYOUT_SCRIPT) flow/xab_slice/report_timing.tcl > $(SLICE_REPORTS)/$(1)_timing_$(2).log \
 	&& grep -E "^(wns|tns|worst slack)|Scheduler" $(SLICE_REPORTS)/$(1)_timing_$(2).log
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views ci-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture ci-slice
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -97,3 +97,9 @@ slice-views: $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 		VIEW_CLOCKED=$(SLICE_VIEW_CLOCKED) SLICE_SDC=$(SLICE_SDC) \
 		$(LAYOUT_SCRIPT) flow/xab_slice/views.tcl || exit 1; \
 	done
+
+# Layout picture of the final slice
+slice-picture:
+	PICTURE_DEF=$(SLICE_BUILD)/final/xab_slice.def PICTURE_FILE=$(CURDIR)/doc/figures/xab_slice_final.png \
+		PICTURE_HEIGHT=800 PICTURE_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 1 flow/common/picture.tcl

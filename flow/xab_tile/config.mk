@@ -40,6 +40,9 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export TAPCELL_TCL = $(TILE_FLOW_DIR)/tapcell.tcl
+# Tap with the slice's own tap cell. The well check at the tile counts only taps of masters that
+# the tile places itself, so the slices' wells would show as untied beside a different tap.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -59,7 +62,8 @@ export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-export PRE_RESIZE_TCL = $(TILE_FLOW_DIR)/slice_buffers.tcl
+export PRE_RESIZE_TCL = $(TILE_FLOW_DIR)/pre_resize.tcl
+export OUTPUT_BUFFER_PORTS = scan_out*
 export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/post_place.tcl
 
@@ -67,6 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/post_place.tcl
 # Two groups stand beside the register file for the sticky status bit of the respin.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW_DIR)/spares.tcl
 export SPARE_SHARE = 0.03
+export SPARE_GROWTH = 1.25
 export SPARE_REACH = 20
 export SPARE_CLOCK = clk_core
 export SPARE_NEAR = u_regs*

@@ -30,7 +30,7 @@ tile_def = LAYOUT_DB=$(TILE_RESULTS)/$(1).odb LAYOUT_DEF=$(TILE_RESULTS)/$(1).de
 
 tile-synth: $(TILE_NETLIST)
 
-$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TILE_CONSTRAINT_FILES)
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TILE_CONSTRAINT_FILES) tools/synth/xab_tile.tcl
 	mkdir -p $(TILE_BUILD)/synth $(TILE_RESULTS) $(TILE_REPORTS)
 	TILE_CONSTRAINTS=$(CURDIR)/constraints $(TILE_SYNTH) $(TILE_BUILD)/synth $(TILE_SDC) $(TILE_RTL) \
 		> $(TILE_BUILD)/synth/synth.log 2>&1 || (tail -20 $(TILE_BUILD)/synth/synth.log; exit 1)
@@ -65,11 +65,11 @@ tile-final: tile-route
 	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/xab_tile.def
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/xab_tile.gds
 
-# Layout picture of the placed tile
+# Layout picture of the final tile
 tile-picture:
-	PICTURE_DEF=$(TILE_RESULTS)/3_place.def PICTURE_FILE=$(CURDIR)/doc/figures/xab_tile_placed.png \
-		PICTURE_WIDTH=800 PICTURE_LEFS="$(TILE_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -exit flow/common/picture.tcl
+	PICTURE_DEF=$(TILE_FINAL)/xab_tile.def PICTURE_FILE=$(CURDIR)/doc/figures/xab_tile_final.png \
+		PICTURE_HEIGHT=800 PICTURE_LEFS="$(TILE_PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads 1 flow/common/picture.tcl
 
 TILE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(SLICE_VIEWS)/xab_slice.lef
 

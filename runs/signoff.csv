@@ -1,0 +1,16 @@
+name,figure,value
+xab_slice,bench_adder_lanes,8
+xab_slice,bench_conflict_free_block_cycles,512
+xab_slice,bench_sustained_block_cycles,516
+xab_slice,cell_area_um2,3385.74
+xab_slice,core_area_um2,5986.43
+xab_slice,die_area_um2,12120.8
+xab_slice,excepted_endpoints,0
+xab_slice,exceptions,5
+xab_slice,hold_slack_ns,0.013427
+xab_slice,period_ns,1.176
+xab_slice,power_mw,39.4572
+xab_slice,setup_slack_ns,0.028575
+xab_slice,synth_cells,15636
+xab_slice,timed_endpoints,21434
+xab_slice,wire_length_um,200957
