@@ -14,3 +14,21 @@ xab_slice,setup_slack_ns,0.028575
 xab_slice,synth_cells,15636
 xab_slice,timed_endpoints,21434
 xab_slice,wire_length_um,200957
+xab_tile,bench_adder_lanes,8
+xab_tile,bench_conflict_free_block_cycles,512
+xab_tile,bench_sustained_block_cycles,516
+xab_tile,cell_area_um2,5500.52
+xab_tile,conflict_free_cycles_at_8_lanes,512
+xab_tile,core_area_um2,77322.2
+xab_tile,die_area_um2,78701.7
+xab_tile,excepted_endpoints,532
+xab_tile,exceptions,18
+xab_tile,hold_slack_ns,0.010425
+xab_tile,max_delays_ns,13.176
+xab_tile,period_ns,1.176
+xab_tile,power_mw,210.312
+xab_tile,setup_slack_ns,0.067126
+xab_tile,sustained_cycles_at_8_lanes,516
+xab_tile,synth_cells,16149
+xab_tile,timed_endpoints,39544
+xab_tile,wire_length_um,306855

@@ -44,8 +44,15 @@ one::
   SIGNOFF FAIL xab_slice (not signed off): 26 passed; failed: structure
 
 The slice has no reset synchronizer, so ``scan_mode`` is read by nothing
-inside it. The port stays, since the tile's interface carries it to every
-slice, and needs an entry in the slice's sign-off configuration.
+inside it. With the input listed as allowed in the slice's sign-off
+configuration, a second whole run on the same r14 layout passed::
+
+  SIGNOFF PASS xab_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The project's own checks also passed on r14: utilization 56.03% (55% to
+57%), SLVT 3.9%, spares 3.24% with every flop within 13.9 um of a group,
+scheduler decision paths +176.5 ps at SS (target 120 ps), and the scan
+shift through all four chains.
 
 =============================  ============  ============
 figure                         r12           r14

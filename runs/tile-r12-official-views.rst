@@ -55,7 +55,20 @@ Whole run on r15::
 The untied wells lie inside the slices. The slice is tapped with
 ``TAPCELL_ASAP7_75t_L`` and the tile was tapped with the RVT tap, and the
 well check at the tile counts only taps of masters that the tile places
-itself. Run r16 taps the tile with the slice's tap cell.
+itself. Run r16 taps the tile with the slice's tap cell. With the tile's
+crossings and unread AHB-Lite fields listed in its configuration, and after
+a whole slice run that passed, the whole run on r16 passed::
+
+  PASS  lvs          7 of 7 items passed, 339 s
+  PASS  crossings    8 of 8 items passed, 142 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: die_area_um2=78702 core_area_um2=77322 cell_area_um2=5500.5 power_mw=210.31 setup_slack_ns=0.067126 hold_slack_ns=0.010425
+  SIGNOFF PASS xab_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks passed on r16: channels of at most 4.03 um, no
+SLVT cells, spares 3.32%, the scan shift through all 24 chains, and flat
+timing in both modes at both corners (+31.8 ps of setup on ``clk_core`` at
+SS, +10.4 ps of hold at FF).
 
 =====================  ===========  ===========  ===========  ===========
 figure                 r11          r13          r14          r15
