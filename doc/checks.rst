@@ -183,38 +183,34 @@ bank commands (endpoints)           ``u_sched.bank_ce``, ``bank_we``,
 Results
 -------
 
-The latest figures come from the final views of slice run r7. The r4 column
-was measured on the final DEF of run r4, with the netlist and parasitics that
-the sign-off command exported from it, and the r6 column on the final views of
-run r6.
+The figures below come from the final views of slice run r14 and tile run
+r16, the layouts on which the whole sign-off runs of both levels passed. The
+flat timing figures are from the corrected script, which takes the worst of
+all path groups.
 
-==============================  ===============  ===============  ===============  ============
-figure                          r4               r6               r7               target
-==============================  ===============  ===============  ===============  ============
-slice utilization               62.55% (FAIL)    59.30% (FAIL)    58.62% (FAIL)    55% to 57%
-standard-cell area              3963.4 um2       3757.6 um2       3714.7 um2
-SLVT share                      1.69%            3.47%            5.42%            at most 28%
-spare share (70 groups)         2.91% (FAIL)     3.07%            3.10%            at least 3%
-farthest flop from a group      15.1 um          15.3 um          15.3 um          20 um
-groups beside ``u_sched.*``     51               48               48               at least 2
-same, decision registers only   13               12               12               at least 2
-scan chains                     4 x 1382 flops   4 x 1382 flops   4 x 1382 flops
-bits compared, mismatches       4 x 1385, 0      4 x 1385, 0      4 x 1385, 0
-flat setup, func SS / FF        24.8 / 196.3 ps  12.7 / 194.3 ps  51.7 / 202.9 ps  0 ps
-flat hold, func SS / FF         29.8 / 14.4 ps   29.9 / 13.5 ps   29.1 / 12.3 ps   0 ps
-flat setup, shift SS / FF       3569 / 3726 ps   3567 / 3724 ps   3589 / 3733 ps   0 ps
-flat hold, shift SS / FF        29.8 / 14.4 ps   29.9 / 13.5 ps   29.1 / 12.3 ps   0 ps
-scheduler decision slack        165.4 ps         127.0 ps         166.6 ps         120 ps
-==============================  ===============  ===============  ===============  ============
+==============================  ===================  ===================  ===============
+figure                          slice r14            tile r16             target
+==============================  ===================  ===================  ===============
+utilization                     56.03%                                    55% to 57%
+channels between slices                              at most 4.03 um      at most 10 um
+SLVT share                      3.9%                 0%                   at most 28%
+spare share                     3.24%                3.32%                at least 3%
+farthest flop from a group      13.9 um              16.5 um              20 um
+scan shift                      4 chains, no         24 chains, no
+                                mismatch             mismatch
+scheduler decision slack        176.5 ps                                  120 ps
+flat setup, func SS / FF                             31.8 / 164.0 ps      0 ps
+flat hold, func SS / FF                              30.4 / 10.2 ps       0 ps
+flat setup, shift SS / FF                            5143.8 / 5545.6 ps   0 ps
+flat hold, shift SS / FF                             30.4 / 10.2 ps       0 ps
+==============================  ===================  ===================  ===============
 
-In r7 the scheduler's worst path starts at the in-flight table (166.6 ps).
-The group flags follow at 195.4 ps, the window valid flags at 227.8 ps, the
-match flags at 232.1 ps and the tags at 454.0 ps. In r6 the in-flight table
-had come within 7 ps of the target, so watch this figure after every change
-to the tree or the repair settings.
-
-The slice misses the utilization target in every run, by 1.6 points in r7.
-At 3,715 um2 of cells the logic strip must be about 0.9 um wider for 56%.
+Earlier runs (r4 to r7) missed the utilization target by 1.6 to 6.6 points,
+until the core was sized from the final cell area, and r4 missed the spare
+share (2.91%) until the groups were sized with a margin for the tree and
+repair. The flat timing script first reported the worst slack of the first
+path group only, which on the tile is the asynchronous group at +889.8 ps; it
+now takes the worst of every group.
 
 Bad inputs
 ----------
@@ -237,24 +233,15 @@ spares                 groups beside the scheduler and every other     0.46% sha
 scan shift             ``SE`` of one chain flop tied low               chain 1: 698 of 1385 bits wrong
                        (``stuck_scan_enable.py``)
 flat timing            clock period cut by 80 ps (``tight_clock.py``)  setup -28.3 ps in func at SS
+flat timing, groups    tile clock cut by 60 ps, so that only the       setup -28.2 ps in func at SS, with
+                       third of four path groups fails                 the asynchronous group first at +889.8
 scheduler paths        the same constraints                            86.6 ps against 120 ps
 =====================  ==============================================  =======================================
 
-What is not run yet
--------------------
+What is not run
+---------------
 
-The tile is not routed, so ``check-tile``, ``check-scan-tile`` and
-``check-flat`` have not run on its final views. The parts that could be tried
-were:
-
-* ``check-tile`` on the tile after its clock tree, with the stand-in slice
-  view, gave channels of 4.080, 4.032 and 4.080 um, no SLVT cell among
-  39,217, and 94 spare groups. Their share was 2.45% of 6,331.6 um2, under
-  the 3% target, because the tree and repair add cells after the groups are
-  sized. The farthest flop was 16.2 um from a group.
-* The scan tracing and simulation ran through a small test top that chains two
-  copies of the r7 slice netlist with a flop, an inverter, a buffer and a
-  plain assignment between them (4 chains of up to 2765 flops, no mismatch).
-* Flat timing with ``read_spef -path`` ran on a test top that holds two copies
-  of the r7 slice netlist, each with its own parasitics (setup 55.8 ps and
-  hold 29.1 ps in func at SS, 426 boundary nets partly annotated).
+The bad inputs are made from the slice's final views, except the channel
+fixture and the last flat timing row, which use a small tile DEF and the
+tile's final views. The tile's utilization is not a target and is not
+checked.

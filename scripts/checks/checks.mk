@@ -131,6 +131,12 @@ check-faults:
 		$(call check_timing,$(CHECKS)/flat_timing.tcl,$(FAULT_BUILD)/flat_run.log,\
 		CHECK_CORNER=SS CHECK_MODE=func CHECK_TOP=xab_slice CHECK_NETLISTS=$(SLICE_FINAL_NETLIST) \
 		CHECK_SPEF=$(SLICE_FINAL_SPEF) CHECK_SDC=$(FAULT_BUILD)/tight_clock.sdc)
+	$(PYTHON) $(FAULTS)/tight_clock.py constraints/xab_tile_func.sdc $(FAULT_BUILD)/tile_tight_clock.sdc 60
+	$(call expect_failure,flat_groups) "FAIL: flat timing" \
+		$(call check_timing,$(CHECKS)/flat_timing.tcl,$(FAULT_BUILD)/tile_flat_run.log,\
+		CHECK_CORNER=SS CHECK_MODE=func CHECK_TOP=xab_tile \
+		CHECK_NETLISTS="$(TILE_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)" CHECK_SPEF=$(TILE_FINAL_SPEF) \
+		CHECK_BLOCK_SPEF="xab_slice $(SLICE_FINAL_SPEF)" CHECK_SDC=$(FAULT_BUILD)/tile_tight_clock.sdc)
 	$(call expect_failure,scheduler) "FAIL: scheduler decision paths" \
 		$(call check_timing,$(CHECKS)/scheduler_paths.tcl,$(FAULT_BUILD)/scheduler_run.log,\
 		CHECK_CORNER=SS CHECK_TOP=xab_slice CHECK_NETLISTS=$(SLICE_FINAL_NETLIST) \

@@ -21,8 +21,16 @@ foreach {side label} {max setup min hold} {
     puts "FAIL: no timed $label path in $mode at $corner"
     exit 1
   }
-  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-  puts [format "flat %s slack %.1f ps in %s at %s" $label $slack $mode $corner]
+
+  # Take the worst of the groups, since the paths come one a group and not by slack
+  set slack {}
+  foreach path $paths {
+    set group_slack [sta::time_sta_ui [$path slack]]
+    if {$slack eq {} || $group_slack < $slack} {
+      set slack $group_slack
+    }
+  }
+  puts [format "flat %s slack %.1f ps in %s at %s, worst of %d groups" $label $slack $mode $corner [llength $paths]]
   if {$slack < 0} {
     set failed 1
   }
