@@ -776,6 +776,27 @@ top cells and spares, 15,000 x 0.14 um2 / 0.97      2,165 um2
 band area for them, 2,880 + 4 x 6 x 84 + 1,920 um2  6,816 um2
 ==================================================  =================
 
+The sizes above are the plan's. The RTL was frozen at commit 3773a03 with
+eight adder lanes, the largest setting and so the one nearest the planned
+25,000 cells, and the slice came out smaller than planned. Neither level is
+padded. The outline is derived again from the measured cell area:
+
+==================================================  =================
+as built at RTL freeze                              figure
+==================================================  =================
+slice, synthesized cells                            15,636
+slice, final cells with tree, repair, spares, taps  22,600 (3,386 um2)
+slice core at 56%, 3,386 um2 / 0.56 + 5,618 um2     11,665 um2
+slice core as placed, 34.99 x 336.96 um             11,790 um2
+slice die                                           35.856 x 338.04 um
+top, synthesized cells                              16,149
+tile, all levels, synthesized cells                 78,663
+tile die                                            165.618 x 475.2 um
+==================================================  =================
+
+The tile grew from the plan's 160 x 460 um because the egress registers need
+a 30 um strip along the south edge and the slices are 0.36 um wider.
+
 Each slice stands centred over its K/V pair, so neighbouring pairs stand back
 to back 0.06 um apart and the slice channels are 4 um, within the 10 um limit.
 The top logic fills about 32% of the band area, and the slice channels carry
@@ -804,7 +825,7 @@ The chip's grid feeds the tile's M7 on a 20 um grid of points in a
 checkerboard, like a bump pattern. A point at (x, y) from the south-west corner
 of the tile, with x and y multiples of 20 um and at least 20 um inside every
 edge, feeds VDD where (x + y) / 20 is even and VSS where it is odd. Each point
-joins the nearest M7 strap of its net. On a 160 x 460 um tile that gives
+joins the nearest M7 strap of its net. On the 165.6 x 475.2 um tile that gives
 x = 20 to 140 um and y = 20 to 440 um, 154 points, 77 for each net. The IR
 analysis of the top places a voltage source at each point.
 

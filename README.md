@@ -10,32 +10,52 @@ It is built in ASAP7 at 850 MHz as four hardened accumulator slices
 with the ingress band, the K/V buffer (eight 256x128 banks), the egress band
 and an AHB-Lite register file on its own 500 MHz clock.
 
-<img src="doc/figures/xab_tile_placed.png" alt="tile layout" height="400">
+<img src="doc/figures/xab_tile_final.png" alt="routed tile" height="400">
 
-The design is **not signed off**. The figures below come from the runs named
-beside them, on commit `HEAD` of this file's last change unless stated.
+The slice passes its sign-off; the tile, and so the design, is **not signed
+off**. The last whole
+sign-off runs, on the layouts that `make signoff` builds from commit 9a7301f,
+gave SIGNOFF PASS at both levels (slice 27 checks, tile 29 checks with the
+level check). The tile's pass took its supplies as ideal at its M7 pins. Fed
+from the chip's feed points, as the specification requires, its static drop on
+VSS is 2.26% against its 2%, which stands in `signoff/pending` and keeps the
+tile open. Figures below come from those runs (slice r14, tile r16; figures in
+`runs/signoff.csv`) unless stated.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | slice +50.1 ps; tile +68.1 ps (estimate) | slice r12, tile r11 |
-| hold at FF | 8 ps uncertainty | slice +12.2 ps; tile +7.5 ps (estimate) | slice r12, tile r11 |
-| fabric clock | 2.0 ns, asynchronous | in the tile's slack above | tile r11 |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | slice +28.6 ps, tile +67.1 ps, flat +31.8 ps | sign-off, `check-flat` |
+| hold, every corner | 8 ps uncertainty | slice +13.4 ps, tile +10.4 ps, flat +10.2 ps | sign-off, `check-flat` |
+| fabric clock | 2.0 ns, asynchronous, scan shift at 10 ns | met in both modes | tile sign-off |
+| port budgets | ingress 600 ps, K/V and drain 470 ps, broadcast 530 ps, AHB-Lite 900 ps | met | tile sign-off (sdc, slack) |
 | sustained query block, scaled to 8 lanes | at most 640 cycles | 516 | bench `workload` |
 | conflict-free query block | at most 512 cycles | 512 | bench `conflict_free` |
 | adder lanes | 4 to 8 | 8 | bench |
-| slice utilization | 56% | 55.5% | slice r12 |
-| top channels | at most 10 um | 4.0 um | tile r10 |
-| SLVT cells | at most 28% | slice 3.0% | slice r12 |
-| spare groups | 3% of cell area, every flop within 20 um | slice 3.07%, 12.2 um | slice r12 |
-| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.59% | slice r12 |
-| size | 25,000 cells a slice, 15,000 top | 15,644 a slice, 16,161 top (synthesis) | first synthesis |
+| slice utilization | 56% | 56.03% | `check-slice` |
+| top channels | at most 10 um | 4.03 um | `check-tile` |
+| SLVT cells | at most 28% | slice 3.9%, tile 0% | `check-slice`, `check-tile` |
+| spare groups | 3% of cell area, every flop within 20 um | slice 3.24% and 13.9 um, tile 3.32% and 16.5 um | own checks |
+| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.59%; tile VDD within 2%, **VSS 2.26%** | sign-off `ir` |
+| scheduler decision slack (respin reserve) | at least 120 ps | 176.5 ps | `check-slice-scheduler` |
+| size | 25,000 cells a slice, 15,000 top | 15,636 a slice, 16,149 top, 78,663 in all (synthesis) | sign-off `size` |
 | SRAMs | 40 | 40 (32 `fakeram_256x64`, 8 `fakeram_256x128`) | |
 
-Slack that touches a bank rests on the kit's typical-only SRAM view and is an
-estimate. The tile figures come from a trial run against views of an earlier
-slice layout.
+Slack and power that involve a bank rest on the kit's typical-only SRAM
+views and are estimates. Eight adder lanes, the largest setting, came nearest
+the planned slice size; the slice is smaller than planned and is not padded.
+
+## Status
+
+| item | state |
+|---|---|
+| RTL | frozen at commit 3773a03; the specification gives the measured cell counts and the outline (slice die 35.856 x 338.04 um, tile 165.618 x 475.2 um) |
+| slice `xab_slice` | SIGNOFF PASS (r14) |
+| tile `xab_tile` | open: VSS static drop 2.26% with the chip's feed points (`signoff/pending`); every other check passed in r16 |
+| own checks | utilization, channels, SLVT, spares, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run: all pass |
+| protocol models | both pass (`make model`) |
+| metal-only respin B0 | not started; changes 1 and 2 are specified with the second review's corrections, and the pipeline model checks change 1 |
 
 ## Building and testing
 
