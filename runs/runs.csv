@@ -28,3 +28,4 @@ tile-r13,final,54.9,0,8.7,3,0,5581
 tile-r14,final,91.1,0,9.2,3,0,
 tile-r15,final,67.1,0,10.4,3,0,5501
 tile-r16,final,67.1,0,10.4,3,0,5501
+tile-r17,final,77.8,0,8.7,1,0,

@@ -47,6 +47,10 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.384 -pitch $m7_pitch -offset $m7_offset
+# A second M7 pair 2.5 um east of each, for the north band's current, as 0.544 um is the kit's widest
+# M7. The chip's feed points keep the old straps, at least 1 um nearer, so they still feed the channels.
+add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 0.384 -pitch $m7_pitch \
+  -offset [expr {$m7_offset + 2.5}]
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
