@@ -47,3 +47,7 @@ row for the VSS drop, which no longer fails and must be removed.
 Not rerun on r17: drc, lvs and the rest of the whole sign-off run
 (structure, crossings, power, parasitics, clocks, levels and the others),
 and the project's own checks.
+
+A later ``signoff run --only lvs,ir`` on the committed r17 layout passed both
+checks (lvs 7 of 7, ir 2 of 2 with the feed points), and ``make check-tile
+check-flat`` passed (flat setup +31.8 ps, hold +9.2 ps).

@@ -13,21 +13,22 @@ and an AHB-Lite register file on its own 500 MHz clock.
 <img src="doc/figures/xab_tile_final.png" alt="routed tile" height="400">
 
 The slice passes its sign-off; the tile, and so the design, is **not signed
-off**. The last whole
-sign-off runs, on the layouts that `make signoff` builds from commit 9a7301f,
-gave SIGNOFF PASS at both levels (slice 27 checks, tile 29 checks with the
-level check). The tile's pass took its supplies as ideal at its M7 pins. Fed
-from the chip's feed points, as the specification requires, its static drop on
-VSS is 2.26% against its 2%, which stands in `signoff/pending` and keeps the
-tile open. Figures below come from those runs (slice r14, tile r16; figures in
-`runs/signoff.csv`) unless stated.
+off** yet. The whole sign-off runs gave SIGNOFF PASS on slice r14 (27 checks)
+and on tile r16 (29 checks, the level check included), but the tile's r16 run
+took its supplies as ideal at its M7 pins. Fed from the chip's feed points, as
+the specification requires, r16 dropped 2.26% on VSS against the tile's 2%.
+Run r17 (commit 205de57) added M7 straps over the north band: its drop is
+1.84% on VSS and 1.53% on VDD, and its ir, lvs, slack, electrical, routing
+and grid checks and the own checks pass, but the whole run (DRC, gate-level
+simulation and the rest) has not been repeated on it. Figures below come from
+slice r14 and tile r16 (`runs/signoff.csv`) unless stated.
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | slice +28.6 ps, tile +67.1 ps, flat +31.8 ps | sign-off, `check-flat` |
-| hold, every corner | 8 ps uncertainty | slice +13.4 ps, tile +10.4 ps, flat +10.2 ps | sign-off, `check-flat` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | slice +28.6 ps, tile +67.1 ps (r17 +77.8 ps), flat +31.8 ps | sign-off, `check-flat` |
+| hold, every corner | 8 ps uncertainty | slice +13.4 ps, tile +10.4 ps (r17 +8.7 ps), flat +9.2 ps (r17) | sign-off, `check-flat` |
 | fabric clock | 2.0 ns, asynchronous, scan shift at 10 ns | met in both modes | tile sign-off |
 | port budgets | ingress 600 ps, K/V and drain 470 ps, broadcast 530 ps, AHB-Lite 900 ps | met | tile sign-off (sdc, slack) |
 | sustained query block, scaled to 8 lanes | at most 640 cycles | 516 | bench `workload` |
@@ -37,7 +38,7 @@ tile open. Figures below come from those runs (slice r14, tile r16; figures in
 | top channels | at most 10 um | 4.03 um | `check-tile` |
 | SLVT cells | at most 28% | slice 3.9%, tile 0% | `check-slice`, `check-tile` |
 | spare groups | 3% of cell area, every flop within 20 um | slice 3.24% and 13.9 um, tile 3.32% and 16.5 um | own checks |
-| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.59%; tile VDD within 2%, **VSS 2.26%** | sign-off `ir` |
+| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.59%; tile r17 VSS 1.84%, VDD 1.53% (r16: VSS 2.26%) | sign-off `ir` |
 | scheduler decision slack (respin reserve) | at least 120 ps | 176.5 ps | `check-slice-scheduler` |
 | size | 25,000 cells a slice, 15,000 top | 15,636 a slice, 16,149 top, 78,663 in all (synthesis) | sign-off `size` |
 | SRAMs | 40 | 40 (32 `fakeram_256x64`, 8 `fakeram_256x128`) | |
@@ -52,7 +53,7 @@ the planned slice size; the slice is smaller than planned and is not padded.
 |---|---|
 | RTL | frozen at commit 3773a03; the specification gives the measured cell counts and the outline (slice die 35.856 x 338.04 um, tile 165.618 x 475.2 um) |
 | slice `xab_slice` | SIGNOFF PASS (r14) |
-| tile `xab_tile` | open: VSS static drop 2.26% with the chip's feed points (`signoff/pending`); every other check passed in r16 |
+| tile `xab_tile` | r16 passed the whole run with ideal supplies; r17 meets the drop under the feed points and passes ir, lvs, slack, electrical, routing, grid; the whole run on r17 is still to be done |
 | own checks | utilization, channels, SLVT, spares, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run: all pass |
 | protocol models | both pass (`make model`) |
 | metal-only respin B0 | not started; changes 1 and 2 are specified with the second review's corrections, and the pipeline model checks change 1 |
