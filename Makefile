@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci model model-test signoff bench-slice bench-tile early-tile
+.PHONY: all ci model model-test proof signoff bench-slice bench-tile early-tile
 
 all: signoff
 
@@ -24,7 +24,10 @@ model-test:
 model:
 	bash model/murphi/run.sh build/model
 
-# Function checks at both levels
+# Queue occupancy proof
+proof:
+	bash formal/run.sh build/formal
+
 # Function checks at both levels: bench, coverage and mutants
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 6

@@ -60,7 +60,7 @@ ingress beats a block   2                               512, the last with ``ing
 broadcast pass          1 beat                          512 beats
 drain beats             2                               512
 slices                  1                               4
-slice queue credits     2                               ``SLICE_QUEUE_DEPTH``
+slice queue credits     2                               ``SLICE_CREDITS``
 slice issue to write    3 cycles                        6 cycles
 clearing after reset    2 cycles                        256 cycles
 ======================= =============================== =====================

@@ -252,10 +252,9 @@ padding, keeps its credit.
 A credit makes one round trip: the slice issues a beat and pulses
 ``in_credit``, the tile's counter rises, the ``ing_ready`` flop rises, a beat
 is taken, and its quarter passes the pin register, the quarter register and the
-slice input register into the queue. The queue holds
-``xab_pkg::SLICE_QUEUE_DEPTH`` entries, which must cover that round trip plus
-the issue window, or a conflict-free stream with ``ing_valid`` held high runs
-below one beat a cycle.
+slice input register into the queue. The credits must cover that round trip
+plus the issue window, or a conflict-free stream with ``ing_valid`` held high
+runs below one beat a cycle.
 
 If the slice issues a beat in cycle c, its ``in_credit`` pulse is high in
 c+1. The tile's credit counter holds that credit in c+2, and the ``ing_ready``
@@ -264,8 +263,25 @@ beat in c+4, the quarter register in c+5 and the slice input register in c+6,
 and the beat can issue in c+7. A stream of one beat a cycle therefore keeps
 seven credits in the loop. While the oldest beat waits on a busy group or an
 in-flight tag, up to three window beats can wait with it as a fourth issues.
-``SLICE_QUEUE_DEPTH`` is therefore 7 + 3 = 10. An assertion in the slice fails
-if the queue ever overflows.
+The tile therefore holds ``xab_pkg::SLICE_CREDITS`` = 7 + 3 = 10 credits for
+each slice.
+
+The queue needs one entry fewer than there are credits. The oldest waiting
+beat can only be held by a decision of the five cycles before, so the
+scheduler never lets six cycles pass without an issue while the queue holds a
+beat. A credit comes back to the queue as a beat seven cycles after the issue
+that freed it, so by the time the last of ten credits arrives the queue has
+issued again, and at most nine beats wait at once. The queue therefore has
+``xab_pkg::SLICE_QUEUE_DEPTH`` = 9 entries. The data slots beside the lanes
+stay at one for each credit. A slot is read in the cycle after its beat
+issues and freed only then, so the tenth credit's beat can arrive while the
+slot of the beat just issued is still taken.
+
+A formal proof (``make proof``) checks both bounds for any beat order and
+timing at the slice input that keeps to the credits and to the loop's seven
+cycles, with the core reset at any cycle, and shows nine waiting beats
+reached. With a loop one cycle shorter the same proof finds ten beats waiting.
+Assertions in the slice fail if the queue or its data slots ever overflow.
 
 Clearing and drain
 ~~~~~~~~~~~~~~~~~~
@@ -335,7 +351,7 @@ port                     dir    use
 =======================  =====  ==============================================
 
 Credits. After reset the slice clears its banks and then returns
-``xab_pkg::SLICE_QUEUE_DEPTH`` credits, one pulse a cycle. The tile's credit
+``xab_pkg::SLICE_CREDITS`` credits, one pulse a cycle. The tile's credit
 counter for the slice starts at zero, falls by one for each quarter it sends and
 rises by one for each pulse. The slice starts with ``xab_pkg::DRAIN_CREDITS``
 drain credits, spends one for each drain read it issues and regains one for each
@@ -399,7 +415,7 @@ pulses ``ctl_drain_start`` to all four slices in one cycle, and only in a cycle
 in which all of these hold:
 
 1. The control has been in the drain phase for at least four cycles.
-2. Every slice credit counter is back at ``xab_pkg::SLICE_QUEUE_DEPTH``.
+2. Every slice credit counter is back at ``xab_pkg::SLICE_CREDITS``.
 3. Every slice reports ``ctl_idle``.
 
 Conditions 2 and 3 are seen through one register stage each. Condition 1

@@ -10,8 +10,11 @@ package xab_pkg;
   localparam int BLOCK_ROWS = 64;
   localparam int BEATS_PER_BLOCK = 512;
 
-  // Slice input queue and drain credits
-  localparam int SLICE_QUEUE_DEPTH = 10;
+  // Slice input credits, queue entries and drain credits. One credit of the
+  // ten is always on its way back, so nine entries hold every waiting beat.
+  // Data slots stay one a credit, since a slot is freed a cycle after issue.
+  localparam int SLICE_CREDITS = 10;
+  localparam int SLICE_QUEUE_DEPTH = 9;
   localparam int DRAIN_CREDITS = 8;
 
   // Phase codes, Gray ordered: load, run, drain, idle

@@ -23,6 +23,7 @@ module xab_slice (
 
   localparam int WINDOW = 4;
   localparam int DEPTH = xab_pkg::SLICE_QUEUE_DEPTH;
+  localparam int SLOTS = xab_pkg::SLICE_CREDITS;
 
   // Chains are stitched after synthesis
   assign scan_out = 4'd0;
@@ -34,7 +35,7 @@ module xab_slice (
   logic       init_credit;
 
   xab_slice_clear #(
-    .CREDITS(DEPTH)
+    .CREDITS(xab_pkg::SLICE_CREDITS)
   ) u_clear (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
@@ -54,11 +55,12 @@ module xab_slice (
   logic [WINDOW-1:0]      issue_select;
   logic                   queue_empty;
   logic [255:0]           input_data;
-  logic [DEPTH-1:0]       slot_write;
-  logic [DEPTH-1:0]       slot_release;
+  logic [SLOTS-1:0]       slot_write;
+  logic [SLOTS-1:0]       slot_release;
 
   xab_slice_queue #(
     .DEPTH(DEPTH),
+    .SLOTS(SLOTS),
     .WINDOW(WINDOW)
   ) u_queue (
     .clk_core(clk_core),
@@ -204,7 +206,7 @@ module xab_slice (
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     xab_slice_lane #(
-      .DEPTH(DEPTH)
+      .DEPTH(SLOTS)
     ) u_lane (
       .clk_core(clk_core),
       .rst_core_n(rst_core_n),

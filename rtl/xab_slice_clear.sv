@@ -1,7 +1,7 @@
 // Slice clearing after reset
 
 module xab_slice_clear #(
-  parameter int CREDITS = xab_pkg::SLICE_QUEUE_DEPTH
+  parameter int CREDITS = xab_pkg::SLICE_CREDITS
 ) (
   input  logic       clk_core,
   input  logic       rst_core_n,

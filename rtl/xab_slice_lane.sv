@@ -1,7 +1,7 @@
 // Lane pair for one bank word
 
 module xab_slice_lane #(
-  parameter int DEPTH = xab_pkg::SLICE_QUEUE_DEPTH
+  parameter int DEPTH = xab_pkg::SLICE_CREDITS
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,

@@ -2,6 +2,7 @@
 
 module xab_slice_queue #(
   parameter int DEPTH = xab_pkg::SLICE_QUEUE_DEPTH,
+  parameter int SLOTS = xab_pkg::SLICE_CREDITS,
   parameter int WINDOW = 4
 ) (
   input  logic                         clk_core,
@@ -20,11 +21,11 @@ module xab_slice_queue #(
   output logic [WINDOW-1:0][3:0]       window_match,
   output logic                         empty,
   output logic [255:0]                 input_data,
-  output logic [DEPTH-1:0]             slot_write,
-  output logic [DEPTH-1:0]             slot_release
+  output logic [SLOTS-1:0]             slot_write,
+  output logic [SLOTS-1:0]             slot_release
 );
 
-  localparam int SLOT_BITS = $clog2(DEPTH);
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // Input register
   logic       input_valid;
@@ -44,15 +45,15 @@ module xab_slice_queue #(
   end
 
   // Slot allocation, lowest free slot first
-  logic [DEPTH-1:0]     slot_free;
-  logic [DEPTH-1:0]     slot_allocate;
+  logic [SLOTS-1:0]     slot_free;
+  logic [SLOTS-1:0]     slot_allocate;
   logic [SLOT_BITS-1:0] slot_index;
 
   always_comb begin
-    slot_allocate = slot_free & (~slot_free + DEPTH'(1));
+    slot_allocate = slot_free & (~slot_free + SLOTS'(1));
     slot_write = input_valid ? slot_allocate : '0;
     slot_index = '0;
-    for (int k = 0; k < DEPTH; k++) begin
+    for (int k = 0; k < SLOTS; k++) begin
       if (slot_allocate[k]) begin
         slot_index = slot_index | SLOT_BITS'(k);
       end
@@ -207,8 +208,9 @@ module xab_slice_queue #(
     end
   end
 
-  // Queue never overflows
+  // Queue and data slots never overflow
   queue_overflow: assert property (@(posedge clk_core) disable iff (!rst_core_n) !(input_valid && entry_valid[DEPTH-1] && !(|issue_select)));
+  slot_overflow: assert property (@(posedge clk_core) disable iff (!rst_core_n) !(input_valid && !(|slot_free)));
 
   assign window_valid = entry_valid[WINDOW-1:0];
   assign window_tag = entry_tag[WINDOW-1:0];
@@ -216,12 +218,12 @@ module xab_slice_queue #(
   assign empty = ~input_valid & ~entry_valid[0];
 
   // Slot of the issued beat, released in cycle 2 and read in cycle 3
-  logic [DEPTH-1:0] issue_slot;
+  logic [SLOTS-1:0] issue_slot;
 
   always_comb begin
     issue_slot = '0;
     for (int i = 0; i < WINDOW; i++) begin
-      for (int k = 0; k < DEPTH; k++) begin
+      for (int k = 0; k < SLOTS; k++) begin
         if (issue_select[i] && entry_slot[i] == SLOT_BITS'(k)) begin
           issue_slot[k] = 1'b1;
         end

@@ -37,7 +37,7 @@ module xab_tile_ingress
   input  logic [3:0]    slice_idle
 );
 
-  localparam logic [3:0] CREDITS_FULL = 4'(SLICE_QUEUE_DEPTH);
+  localparam logic [3:0] CREDITS_FULL = 4'(SLICE_CREDITS);
 
   logic          ready_q;
   logic          pin_valid_q;

@@ -87,162 +87,162 @@ reason = "no register has a writable bit there: CONFIG bits 15:7 read 0, and STA
 # VDD where (x + y) / 20 is even, each on the nearest M7 strap of its net
 [power]
 sources.VDD = [
-  ["M7", 23.208, 20.0],
-  ["M7", 23.208, 60.0],
-  ["M7", 23.208, 100.0],
-  ["M7", 23.208, 140.0],
-  ["M7", 23.208, 180.0],
-  ["M7", 23.208, 220.0],
-  ["M7", 23.208, 260.0],
-  ["M7", 23.208, 300.0],
-  ["M7", 23.208, 340.0],
-  ["M7", 23.208, 380.0],
-  ["M7", 23.208, 420.0],
-  ["M7", 43.152, 40.0],
-  ["M7", 43.152, 80.0],
-  ["M7", 43.152, 120.0],
-  ["M7", 43.152, 160.0],
-  ["M7", 43.152, 200.0],
-  ["M7", 43.152, 240.0],
-  ["M7", 43.152, 280.0],
-  ["M7", 43.152, 320.0],
-  ["M7", 43.152, 360.0],
-  ["M7", 43.152, 400.0],
-  ["M7", 43.152, 440.0],
-  ["M7", 63.096, 20.0],
-  ["M7", 63.096, 60.0],
-  ["M7", 63.096, 100.0],
-  ["M7", 63.096, 140.0],
-  ["M7", 63.096, 180.0],
-  ["M7", 63.096, 220.0],
-  ["M7", 63.096, 260.0],
-  ["M7", 63.096, 300.0],
-  ["M7", 63.096, 340.0],
-  ["M7", 63.096, 380.0],
-  ["M7", 63.096, 420.0],
-  ["M7", 83.040, 40.0],
-  ["M7", 83.040, 80.0],
-  ["M7", 83.040, 120.0],
-  ["M7", 83.040, 160.0],
-  ["M7", 83.040, 200.0],
-  ["M7", 83.040, 240.0],
-  ["M7", 83.040, 280.0],
-  ["M7", 83.040, 320.0],
-  ["M7", 83.040, 360.0],
-  ["M7", 83.040, 400.0],
-  ["M7", 83.040, 440.0],
-  ["M7", 102.984, 20.0],
-  ["M7", 102.984, 60.0],
-  ["M7", 102.984, 100.0],
-  ["M7", 102.984, 140.0],
-  ["M7", 102.984, 180.0],
-  ["M7", 102.984, 220.0],
-  ["M7", 102.984, 260.0],
-  ["M7", 102.984, 300.0],
-  ["M7", 102.984, 340.0],
-  ["M7", 102.984, 380.0],
-  ["M7", 102.984, 420.0],
-  ["M7", 122.928, 40.0],
-  ["M7", 122.928, 80.0],
-  ["M7", 122.928, 120.0],
-  ["M7", 122.928, 160.0],
-  ["M7", 122.928, 200.0],
-  ["M7", 122.928, 240.0],
-  ["M7", 122.928, 280.0],
-  ["M7", 122.928, 320.0],
-  ["M7", 122.928, 360.0],
-  ["M7", 122.928, 400.0],
-  ["M7", 122.928, 440.0],
-  ["M7", 142.872, 20.0],
-  ["M7", 142.872, 60.0],
-  ["M7", 142.872, 100.0],
-  ["M7", 142.872, 140.0],
-  ["M7", 142.872, 180.0],
-  ["M7", 142.872, 220.0],
-  ["M7", 142.872, 260.0],
-  ["M7", 142.872, 300.0],
-  ["M7", 142.872, 340.0],
-  ["M7", 142.872, 380.0],
-  ["M7", 142.872, 420.0],
+  ["M7", 23.181, 20.0],
+  ["M7", 23.181, 60.0],
+  ["M7", 23.181, 100.0],
+  ["M7", 23.181, 140.0],
+  ["M7", 23.181, 180.0],
+  ["M7", 23.181, 220.0],
+  ["M7", 23.181, 260.0],
+  ["M7", 23.181, 300.0],
+  ["M7", 23.181, 340.0],
+  ["M7", 23.181, 380.0],
+  ["M7", 23.181, 420.0],
+  ["M7", 43.101, 40.0],
+  ["M7", 43.101, 80.0],
+  ["M7", 43.101, 120.0],
+  ["M7", 43.101, 160.0],
+  ["M7", 43.101, 200.0],
+  ["M7", 43.101, 240.0],
+  ["M7", 43.101, 280.0],
+  ["M7", 43.101, 320.0],
+  ["M7", 43.101, 360.0],
+  ["M7", 43.101, 400.0],
+  ["M7", 43.101, 440.0],
+  ["M7", 63.021, 20.0],
+  ["M7", 63.021, 60.0],
+  ["M7", 63.021, 100.0],
+  ["M7", 63.021, 140.0],
+  ["M7", 63.021, 180.0],
+  ["M7", 63.021, 220.0],
+  ["M7", 63.021, 260.0],
+  ["M7", 63.021, 300.0],
+  ["M7", 63.021, 340.0],
+  ["M7", 63.021, 380.0],
+  ["M7", 63.021, 420.0],
+  ["M7", 82.941, 40.0],
+  ["M7", 82.941, 80.0],
+  ["M7", 82.941, 120.0],
+  ["M7", 82.941, 160.0],
+  ["M7", 82.941, 200.0],
+  ["M7", 82.941, 240.0],
+  ["M7", 82.941, 280.0],
+  ["M7", 82.941, 320.0],
+  ["M7", 82.941, 360.0],
+  ["M7", 82.941, 400.0],
+  ["M7", 82.941, 440.0],
+  ["M7", 102.861, 20.0],
+  ["M7", 102.861, 60.0],
+  ["M7", 102.861, 100.0],
+  ["M7", 102.861, 140.0],
+  ["M7", 102.861, 180.0],
+  ["M7", 102.861, 220.0],
+  ["M7", 102.861, 260.0],
+  ["M7", 102.861, 300.0],
+  ["M7", 102.861, 340.0],
+  ["M7", 102.861, 380.0],
+  ["M7", 102.861, 420.0],
+  ["M7", 122.781, 40.0],
+  ["M7", 122.781, 80.0],
+  ["M7", 122.781, 120.0],
+  ["M7", 122.781, 160.0],
+  ["M7", 122.781, 200.0],
+  ["M7", 122.781, 240.0],
+  ["M7", 122.781, 280.0],
+  ["M7", 122.781, 320.0],
+  ["M7", 122.781, 360.0],
+  ["M7", 122.781, 400.0],
+  ["M7", 122.781, 440.0],
+  ["M7", 142.701, 20.0],
+  ["M7", 142.701, 60.0],
+  ["M7", 142.701, 100.0],
+  ["M7", 142.701, 140.0],
+  ["M7", 142.701, 180.0],
+  ["M7", 142.701, 220.0],
+  ["M7", 142.701, 260.0],
+  ["M7", 142.701, 300.0],
+  ["M7", 142.701, 340.0],
+  ["M7", 142.701, 380.0],
+  ["M7", 142.701, 420.0],
 ]
 sources.VSS = [
-  ["M7", 22.280, 40.0],
-  ["M7", 22.280, 80.0],
-  ["M7", 22.280, 120.0],
-  ["M7", 22.280, 160.0],
-  ["M7", 22.280, 200.0],
-  ["M7", 22.280, 240.0],
-  ["M7", 22.280, 280.0],
-  ["M7", 22.280, 320.0],
-  ["M7", 22.280, 360.0],
-  ["M7", 22.280, 400.0],
-  ["M7", 22.280, 440.0],
-  ["M7", 42.224, 20.0],
-  ["M7", 42.224, 60.0],
-  ["M7", 42.224, 100.0],
-  ["M7", 42.224, 140.0],
-  ["M7", 42.224, 180.0],
-  ["M7", 42.224, 220.0],
-  ["M7", 42.224, 260.0],
-  ["M7", 42.224, 300.0],
-  ["M7", 42.224, 340.0],
-  ["M7", 42.224, 380.0],
-  ["M7", 42.224, 420.0],
-  ["M7", 62.168, 40.0],
-  ["M7", 62.168, 80.0],
-  ["M7", 62.168, 120.0],
-  ["M7", 62.168, 160.0],
-  ["M7", 62.168, 200.0],
-  ["M7", 62.168, 240.0],
-  ["M7", 62.168, 280.0],
-  ["M7", 62.168, 320.0],
-  ["M7", 62.168, 360.0],
-  ["M7", 62.168, 400.0],
-  ["M7", 62.168, 440.0],
-  ["M7", 82.112, 20.0],
-  ["M7", 82.112, 60.0],
-  ["M7", 82.112, 100.0],
-  ["M7", 82.112, 140.0],
-  ["M7", 82.112, 180.0],
-  ["M7", 82.112, 220.0],
-  ["M7", 82.112, 260.0],
-  ["M7", 82.112, 300.0],
-  ["M7", 82.112, 340.0],
-  ["M7", 82.112, 380.0],
-  ["M7", 82.112, 420.0],
-  ["M7", 102.056, 40.0],
-  ["M7", 102.056, 80.0],
-  ["M7", 102.056, 120.0],
-  ["M7", 102.056, 160.0],
-  ["M7", 102.056, 200.0],
-  ["M7", 102.056, 240.0],
-  ["M7", 102.056, 280.0],
-  ["M7", 102.056, 320.0],
-  ["M7", 102.056, 360.0],
-  ["M7", 102.056, 400.0],
-  ["M7", 102.056, 440.0],
-  ["M7", 122.000, 20.0],
-  ["M7", 122.000, 60.0],
-  ["M7", 122.000, 100.0],
-  ["M7", 122.000, 140.0],
-  ["M7", 122.000, 180.0],
-  ["M7", 122.000, 220.0],
-  ["M7", 122.000, 260.0],
-  ["M7", 122.000, 300.0],
-  ["M7", 122.000, 340.0],
-  ["M7", 122.000, 380.0],
-  ["M7", 122.000, 420.0],
-  ["M7", 141.944, 40.0],
-  ["M7", 141.944, 80.0],
-  ["M7", 141.944, 120.0],
-  ["M7", 141.944, 160.0],
-  ["M7", 141.944, 200.0],
-  ["M7", 141.944, 240.0],
-  ["M7", 141.944, 280.0],
-  ["M7", 141.944, 320.0],
-  ["M7", 141.944, 360.0],
-  ["M7", 141.944, 400.0],
-  ["M7", 141.944, 440.0],
+  ["M7", 22.253, 40.0],
+  ["M7", 22.253, 80.0],
+  ["M7", 22.253, 120.0],
+  ["M7", 22.253, 160.0],
+  ["M7", 22.253, 200.0],
+  ["M7", 22.253, 240.0],
+  ["M7", 22.253, 280.0],
+  ["M7", 22.253, 320.0],
+  ["M7", 22.253, 360.0],
+  ["M7", 22.253, 400.0],
+  ["M7", 22.253, 440.0],
+  ["M7", 42.173, 20.0],
+  ["M7", 42.173, 60.0],
+  ["M7", 42.173, 100.0],
+  ["M7", 42.173, 140.0],
+  ["M7", 42.173, 180.0],
+  ["M7", 42.173, 220.0],
+  ["M7", 42.173, 260.0],
+  ["M7", 42.173, 300.0],
+  ["M7", 42.173, 340.0],
+  ["M7", 42.173, 380.0],
+  ["M7", 42.173, 420.0],
+  ["M7", 62.093, 40.0],
+  ["M7", 62.093, 80.0],
+  ["M7", 62.093, 120.0],
+  ["M7", 62.093, 160.0],
+  ["M7", 62.093, 200.0],
+  ["M7", 62.093, 240.0],
+  ["M7", 62.093, 280.0],
+  ["M7", 62.093, 320.0],
+  ["M7", 62.093, 360.0],
+  ["M7", 62.093, 400.0],
+  ["M7", 62.093, 440.0],
+  ["M7", 82.013, 20.0],
+  ["M7", 82.013, 60.0],
+  ["M7", 82.013, 100.0],
+  ["M7", 82.013, 140.0],
+  ["M7", 82.013, 180.0],
+  ["M7", 82.013, 220.0],
+  ["M7", 82.013, 260.0],
+  ["M7", 82.013, 300.0],
+  ["M7", 82.013, 340.0],
+  ["M7", 82.013, 380.0],
+  ["M7", 82.013, 420.0],
+  ["M7", 101.933, 40.0],
+  ["M7", 101.933, 80.0],
+  ["M7", 101.933, 120.0],
+  ["M7", 101.933, 160.0],
+  ["M7", 101.933, 200.0],
+  ["M7", 101.933, 240.0],
+  ["M7", 101.933, 280.0],
+  ["M7", 101.933, 320.0],
+  ["M7", 101.933, 360.0],
+  ["M7", 101.933, 400.0],
+  ["M7", 101.933, 440.0],
+  ["M7", 121.853, 20.0],
+  ["M7", 121.853, 60.0],
+  ["M7", 121.853, 100.0],
+  ["M7", 121.853, 140.0],
+  ["M7", 121.853, 180.0],
+  ["M7", 121.853, 220.0],
+  ["M7", 121.853, 260.0],
+  ["M7", 121.853, 300.0],
+  ["M7", 121.853, 340.0],
+  ["M7", 121.853, 380.0],
+  ["M7", 121.853, 420.0],
+  ["M7", 141.773, 40.0],
+  ["M7", 141.773, 80.0],
+  ["M7", 141.773, 120.0],
+  ["M7", 141.773, 160.0],
+  ["M7", 141.773, 200.0],
+  ["M7", 141.773, 240.0],
+  ["M7", 141.773, 280.0],
+  ["M7", 141.773, 320.0],
+  ["M7", 141.773, 360.0],
+  ["M7", 141.773, 400.0],
+  ["M7", 141.773, 440.0],
 ]
 
 # Scan

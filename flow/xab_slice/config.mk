@@ -24,12 +24,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The bank column fills the west side of the core from top to bottom (1248 rows,
-# 336.96 um). The logic strip east of it holds the final cells at 56%: 3,458 um2
-# of cells with scan, spares, taps, tree, port and repair buffers need 6,176 um2
-# beside the 5,618 um2 of banks, and the core of 648 sites (34.992 um) leaves
-# 6,173 um2.
-export DIE_AREA ?= 0 0 35.856 338.04
-export CORE_AREA ?= 0.432 0.54 35.424 337.50
+# 336.96 um). The logic strip east of it holds the final cells at 56%: about
+# 3,446 um2 of cells with scan, spares, taps, tree, port and repair buffers need
+# 6,154 um2 beside the 5,618 um2 of banks, and the core of 647 sites (34.938 um)
+# leaves 6,154 um2.
+export DIE_AREA ?= 0 0 35.802 338.04
+export CORE_AREA ?= 0.432 0.54 35.370 337.50
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 0.5 0.5
 export MACRO_ROWS_HALO_X = 0.5
