@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/xab_slice/xab_slice.mk
 include flow/xab_tile/xab_tile.mk
 include scripts/checks/checks.mk
+include flow/handoff.mk
 
 # Reference model tests
 model-test:

@@ -1,0 +1,332 @@
+Integrating the tile
+====================
+
+``xab_tile`` is a hard block in ASAP7 that holds one 64-row block of the
+shared encoder memory for the cross-attention backward pass. You place it as
+one macro. It contains four hardened ``xab_slice`` blocks, 40 SRAMs and the
+top logic, and it is timed against the chip through two clocks, the ports
+named in *Interface of the tile* and its power straps on M7. The slice's views
+are handed over as well, so that you can time the tile flat or look inside a
+slice, but you never place a slice yourself.
+
+This guide tells you how to place, feed, clock, reset and test the tile, and
+which view serves each step. The specification rules wherever the two differ.
+
+Hand-off views
+--------------
+
+Every view is written from the final routed database of its level by
+``make handoff``, which puts them under ``build/handoff/REV/LEVEL/``, where
+REV is the revision (A0, later B0) and LEVEL is ``xab_tile`` or ``xab_slice``.
+Each view is then read back in a fresh session of the router, and the target
+fails if one does not read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 32 30
+
+   * - view
+     - file
+     - made from
+     - read back
+   * - layout
+     - ``LEVEL.gds``
+     - the merged GDS of the final run, copied
+     - not read back
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef`` on the final database, with every layer in use blocked
+     - outline against the DEF's die, pins against every Liberty file
+   * - timing model
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model``, one corner a session, functional mode, extracted wires, no port drivers
+     - pins, arcs, and a clock-to-output that falls from slow to typical to fast
+   * - netlist
+     - ``LEVEL.v``
+     - the final database, tap cells left out
+     - linked with the kit's cells in every check
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+     - on the netlist, with no warning and every net that has a load annotated
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the project's constraints of each mode, read on the final database and written back out
+     - alone on the netlist and parasitics, with no file sourced, giving the database's worst setup and hold slack at every corner
+   * - pin table
+     - ``LEVEL_pins.rst``
+     - the final DEF
+     - not read back
+
+``manifest.txt`` beside the two folders gives the commit and the database
+folders that the views came from, with a SHA-256 sum of every file.
+
+Note the following about the views:
+
+- The kit has one set of extraction rules for ASAP7, and the sign-off
+  extracts every corner with it. The three SPEF files of a level therefore
+  hold the same extraction and differ only in the rounding of a few values.
+- The timing models are of the functional mode. They were written without the
+  ``set_driving_cell`` lines of the constraints, because a driver there would
+  be counted into every arc, so the drive comes from your own cells. The
+  models carry the insertion delay of each clock (``min_clock_tree_path`` and
+  ``max_clock_tree_path``). Pins that the functional mode leaves untimed have
+  no arc: ``scan_en``, ``scan_mode``, ``scan_in`` and the AHB-Lite fields that
+  the tile does not decode. Use the shift constraints on the netlist and
+  parasitics to time the scan ports.
+- The constraints give each port budget against a register clock pin inside
+  the tile (``-reference_pin``), the one whose clock arrival lies nearest the
+  mean at all three corners of the final layout. This is how the sign-off
+  measures the budgets, and it makes the files read without the sign-off
+  command's own SDC procedures. They belong to that layout, so a new layout
+  comes with new files.
+- The netlist contains the fill and decap cells. Timers have no view of them
+  and leave them as empty boxes.
+- The GDS holds ``fakeram_256x64`` and ``fakeram_256x128`` as empty cells,
+  because the kit gives these memories as abstracts only (LEF, one Liberty
+  file and a behavioural model). You must merge the memories' layouts in
+  under the same cell names.
+
+To rebuild the views, run ``make handoff`` in the repository. It takes the
+final databases of both levels from ``HANDOFF_SLICE_DB`` and
+``HANDOFF_TILE_DB`` (by default the results folders of the last layout runs),
+writes to ``HANDOFF_ROOT`` (``build/handoff``) under ``HANDOFF_REV`` (``A0``),
+and logs each session under ``logs/``. ``make handoff-faults`` feeds each
+read-back check a bad input (constraints that source the sign-off command's
+procedures, a fast model with the slow delays, an abstract that lacks a pin,
+a SPEF that lacks most nets) and passes only if each check fails.
+
+The views of record:
+
+========  ==============  =====================  ========  ========
+revision  level           database               commit    run
+========  ==============  =====================  ========  ========
+A0        ``xab_slice``   final slice layout
+A0        ``xab_tile``    final tile layout
+B0        ``xab_slice``   slice ECO
+B0        ``xab_tile``    tile ECO
+========  ==============  =====================  ========  ========
+
+Placement
+---------
+
+The tile is a ``CLASS BLOCK`` macro. Its outline is the ``SIZE`` of its LEF,
+and the pin table in the hand-off folder repeats it from the final DEF. Take
+it from there, because it follows the slice's width.
+
+Place the tile in R0. The pin edges, the feed points and the IR analysis all
+assume that orientation. Put its origin on a multiple of 0.048 um in x and in
+y, so that its pins, which stand 0.012 um off that grid like the kit's M4 and
+M5 tracks, stay on your tracks.
+
+The tile routes on M1 to M7, and its abstract blocks each of these layers over
+the whole outline. Your signal wiring and power grid cross the tile on M8 and
+M9 only. Every signal pin lies on the outline itself, on M5 along the north
+and south edges and on M4 along the west edge, so your wires reach them from
+outside the tile. Leave a channel along those three edges that is wide enough
+for the buses in the table below. The east edge has no pins.
+
+Pins
+----
+
+The table lists the tile's signal pins by edge, in the order of their first
+bit along the edge (west to east on the north and south edges, south to north
+on the west edge). It is written by ``flow/handoff/pin_table.py`` with
+``--no-positions`` from the final DEF. The same script writes the table with
+each group's span along its edge into ``xab_tile_pins.rst`` of the hand-off.
+
+==================  ===  =====  =====  ====
+pins                dir  edge   layer  bits
+==================  ===  =====  =====  ====
+ing_data[1023:0]    in   north  M5     1024
+ing_group[3:0]      in   north  M5     4
+ing_kind            in   north  M5     1
+ing_last            in   north  M5     1
+ing_row_block[3:0]  in   north  M5     4
+ing_valid           in   north  M5     1
+ing_ready           out  north  M5     1
+bc_data[511:0]      out  south  M5     512
+drn_tdata[511:0]    out  south  M5     512
+kvl_tdata[511:0]    in   south  M5     512
+bc_kind             out  south  M5     1
+bc_last             out  south  M5     1
+bc_valid            out  south  M5     1
+bc_ready            in   south  M5     1
+kvl_tvalid          in   south  M5     1
+kvl_tready          out  south  M5     1
+drn_tvalid          out  south  M5     1
+drn_tready          in   south  M5     1
+drn_tlast           out  south  M5     1
+scan_out[23:0]      out  west   M4     24
+scan_in[23:0]       in   west   M4     24
+scan_en             in   west   M4     1
+scan_mode           in   west   M4     1
+ahb_hwdata[31:0]    in   west   M4     32
+clk_core            in   west   M4     1
+rst_core_n          in   west   M4     1
+ahb_hrdata[31:0]    out  west   M4     32
+ahb_hreadyout       out  west   M4     1
+clk_fabric          in   west   M4     1
+ahb_hresp           out  west   M4     1
+rst_fabric_n        in   west   M4     1
+ahb_hwrite          in   west   M4     1
+ahb_haddr[7:0]      in   west   M4     8
+ahb_hsel            in   west   M4     1
+ahb_hready          in   west   M4     1
+ahb_htrans[1:0]     in   west   M4     2
+ahb_hsize[2:0]      in   west   M4     3
+==================  ===  =====  =====  ====
+
+The wide buses follow the columns. ``ing_data[256q +: 256]`` stands above
+slice q, and bits ``[128s +: 128]`` of ``kvl_tdata``, ``bc_data`` and
+``drn_tdata`` stand under column s, counted from the west. The handshakes and
+beat fields of both edges stand in the middle, between columns 1 and 2. The
+west pins take the northern part of the west edge, beside the register file.
+The supply pins ``VDD`` and ``VSS`` are the M7 straps.
+
+Clocks and resets
+-----------------
+
+Both clocks enter on the west edge. The tile's own trees drive every register,
+the slices and the SRAMs, so you deliver each clock to one pin.
+
+==============  ==========================  ============  ===============================================
+clock           func                        shift         reset
+==============  ==========================  ============  ===============================================
+``clk_core``    1.176 ns (850 MHz)          10 ns         ``rst_core_n``, asserted asynchronously,
+                                                          released through a two-stage synchronizer
+                                                          inside the tile
+``clk_fabric``  2.0 ns (500 MHz),           10 ns         ``rst_fabric_n`` (HRESETn), a synchronous
+                asynchronous to clk_core                  input that you must release in step with
+                                                          ``clk_fabric``
+==============  ==========================  ============  ===============================================
+
+Balance your clock tree so that the registers that talk to the tile see the
+edge when the tile's registers do, since the port budgets below count from
+that edge. The timing models give the tile's insertion delay of each clock.
+
+Each reset must last at least as long as the table below, with both clocks
+running, because each domain passes its reset to the other through two
+stages of the other clock.
+
+==================  ==========================  ==========================
+reset               func                        shift
+==================  ==========================  ==========================
+``rst_core_n``      8 ns (4 fabric periods)     40 ns (4 periods)
+``rst_fabric_n``    4 ns (2 fabric cycles)      40 ns (4 fabric cycles)
+==================  ==========================  ==========================
+
+While ``rst_core_n`` is low, ``ing_ready``, ``kvl_tready``, ``bc_valid`` and
+``drn_tvalid`` are held low without waiting for a clock edge. After its
+release every slice clears its banks, which takes 256 core cycles, and these
+four outputs stay low until that is done. Register accesses over AHB-Lite
+work during a core reset, while START and the reads of STALLS and BLOCKS end
+with an ERROR response. *Interface of the tile* (Resets) and the specification
+(Resets) give what each reset alone clears.
+
+Port timing
+-----------
+
+Each budget is the part of the clock period that is spent outside the tile:
+for an input, from the clock edge at the tile's registers to the data at the
+pin, and for an output, from the pin to the capturing edge of your register.
+The constraints model the sender with a ``BUFx2_ASAP7_75t_R`` driver and the
+receiver with the load below.
+
+==========================  ============  ===========  ===========  ======
+ports                       clock         input        output       load
+==========================  ============  ===========  ===========  ======
+``ing_``                    clk_core      600 ps       600 ps       10 fF
+``kvl_``                    clk_core      470 ps       470 ps       5 fF
+``drn_``                    clk_core      470 ps       470 ps       5 fF
+``bc_``                     clk_core      530 ps       530 ps       5 fF
+``ahb_``, ``rst_fabric_n``  clk_fabric    900 ps       900 ps       5 fF
+==========================  ============  ===========  ===========  ======
+
+These are the functional budgets. In shift every port is timed at 40% of the
+10 ns period (4 ns), with the same drivers and loads. In the functional mode
+``scan_in`` and ``scan_out`` are untimed, since ``scan_en`` is held low, and
+``scan_en`` and ``scan_mode`` are held by case analysis. ``rst_core_n`` is
+asynchronous. Its paths from the pin to the core reset synchronizer and to the
+fabric domain's copy are bounded to one core period (1.176 ns) without clock
+latency, and they have no removal or hold check.
+
+Every output comes from a register, and ``ing_ready``, ``kvl_tready``,
+``bc_valid`` and ``drn_tvalid`` then pass one gate with the core reset. Every
+input goes to a register, straight from the pin except ``bc_ready``,
+``drn_tready`` and the AHB-Lite inputs, which pass some decode logic first.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are M7 straps that run north to south over
+the whole tile. Your grid feeds them from above at points on a 20 um
+checkerboard, like a bump pattern. A point at (x, y), measured from the
+tile's south-west corner with x and y multiples of 20 um and at least 20 um
+inside every edge, feeds VDD where (x + y) / 20 is even and VSS where it is
+odd, and it joins the nearest M7 strap of its net. The tile's sign-off
+configuration lists the points of the current outline (``power.sources``),
+which ``scripts/feed_points.py`` takes from the final DEF.
+
+The static IR drop is held to 3% of the supply on each rail, measured from
+these points with each point taken as an ideal source. The slice may take 1%
+of it and the top 2%. The drop of your own grid up to the feed points is not
+in that figure and adds to it. If your points land elsewhere over the tile,
+the analysis must be repeated with your points, because the drop depends on
+where they are.
+
+Scan and test mode
+------------------
+
+Every register is a scan flop (``SDFHx1``) except those of the reset
+synchronizers, which keep their asynchronous reset. ``SDFHx1`` has only an
+inverted output, so the data inverts along a chain. A chain holds flops of
+one clock domain only, and the chains are balanced in length within each
+level and domain.
+
+======================  ===================  =============
+chains                  level                domain
+======================  ===================  =============
+``scan_in[4q+3:4q]``    slice q (0 to 3)     clk_core
+``scan_in[21:16]``      top                  clk_core
+``scan_in[23:22]``      top                  clk_fabric
+======================  ===================  =============
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``make check-scan`` traces
+every chain in the final netlists and prints its length and its number of
+inversions, which your pattern generator needs. Spare flops are on no chain in A0. In B0 a
+spare flop that a change uses joins a chain of its domain, so the lengths of
+B0 come from B0's netlist.
+
+==========  ===========  =============  ============================================
+mode        ``scan_en``  ``scan_mode``  use
+==========  ===========  =============  ============================================
+func        0            0              operation
+shift       1            1              scan shift at 100 MHz, resets held inactive
+==========  ===========  =============  ============================================
+
+``scan_mode`` holds the synchronized resets inactive, and ``scan_en`` is the
+test enable of every clock gate, so every register is clocked during shift.
+``scan_en`` reaches the flops through a buffer tree of its own at each level.
+These two modes are the only ones constrained and signed off. A capture cycle
+with ``scan_en`` low and ``scan_mode`` high is not timed as a mode of its own.
+
+Figures that rest on typical SRAM views
+---------------------------------------
+
+The kit gives ``fakeram_256x64`` (the slices' 32 banks) and
+``fakeram_256x128`` (the 8 SRAMs of the K/V buffer) a Liberty view at one
+corner only, typical at 0.7 V and 25 C. The slow and fast timing of both
+levels uses that view, with a derate of 10% on the SRAMs' cell delays (0.90
+early, 1.10 late) in place of the 5% on other cells. The hand-off constraints
+carry these derates. The following figures are therefore estimates:
+
+- the setup and hold slack of every path into or out of an SRAM, at the slow
+  and fast corners, in the sign-off of both levels and in flat timing
+- the tile's power and its static IR drop, which take a fixed 1.5 mW for each
+  ``fakeram_256x64`` and 2.5 mW for each ``fakeram_256x128``
+
+The port arcs of the timing models are not among them. Every port of both
+levels is registered, so no arc passes through an SRAM. The SRAMs enter the
+models only as clock pin loads on the tile's trees, and so in the insertion
+delay that the models give.

@@ -72,11 +72,13 @@ sign-off: only its SIGNOFF PASS counts.
 | `make signoff` | rebuilds both levels from RTL to GDS, runs the sign-off command on the slice and then on the tile, and runs the project's own checks |
 | `make model` | the two protocol models (needs Debian's `rumur`), outside CI |
 | `make slice-final`, `make tile-final` | the layout of one level; the stages are in `flow/*/xab_*.mk` |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final databases, each read back; see `doc/integration.rst` |
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports and registers, for verification and integration
+- `doc/integration.rst`: the integrator's guide: placement, pins, clocks and resets, port budgets, power, scan, and the hand-off views
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/verification.rst`: the test plan and its results
 - `doc/protocol_models.rst`: the Murphi models of the run protocol and the slice pipeline
