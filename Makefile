@@ -16,6 +16,7 @@ include flow/xab_slice/xab_slice.mk
 include flow/xab_tile/xab_tile.mk
 include scripts/checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # Reference model tests
 model-test:

@@ -216,16 +216,22 @@ registered flag that the oldest beat issued. The count adds the registered
 event each cycle and is cleared by the flag, so in any cycle it lags two
 passes behind.
 
-=================== =========================================================
+=================== ==============================================================
 variant             younger beats blocked when
-=================== =========================================================
+=================== ==============================================================
 B0 as first patched count = 3
-B0 corrected        count + event >= 3, both taken as 0 while the flag is set
-=================== =========================================================
+B0 corrected        X = 3, where X is 0 while the flag is set and else count +
+                    event, held at 3
+=================== ==============================================================
 
 With the first form a fourth younger beat passes in the cycle in which the
 count still reads 2 and the event is set. The corrected form holds the limit
 of three passes and its oldest beat waits at most the A0 bound.
+
+The corrected variant is the rule of the specification's section Metal-only
+respin B0. The model works out X once a cycle and uses it both for the block
+and as the next count, as the RTL does (``u_sched.pass_total``), and its flops
+``pass_event``, ``oldest_issued`` and ``pass_count`` are P, N and C.
 
 Decisions
 ~~~~~~~~~
@@ -249,29 +255,35 @@ Decisions
 Left out
 ~~~~~~~~
 
-The queue has 4 entries and a window of 3 instead of 12 and 4, to keep the
+The queue has 4 entries and a window of 3 instead of 9 and 4, to keep the
 check within five minutes. The model starts with the banks cleared and every
 credit back, so it leaves out the clearing sweep after reset. It leaves out
 the four-lane build, in which a quarter takes two cycles, the exact length of
 the ready loop, the row-valid mask (a padded row drains as zero) and the
-values of the partials, which the reference model covers.
+values of the partials, which the reference model covers. The pass-over flops
+start at zero, the state that the core reset leaves one cycle after it ends,
+so the reset's setting of N is left out.
 
 Results
 -------
 
-The figures are from one run of the script on two threads. The run model
-takes 69 s in all and the pipeline model 204 s, both within the limit of five
-minutes. The counterexample check stops at the first failure, so its count
-varies a little from run to run.
+The figures are from one run of ``make model`` on two threads, with the B0
+variant as described above, on a machine shared with other jobs. The checks
+took 84 s for the run model and 208 s for the pipeline model. With the
+generation and compilation of each checker the script took 5 min 6 s of wall
+time, which is at the limit of five minutes. The state counts of the B0
+variant are those of the earlier form of its code, which computed the same
+rule in two places. The counterexample check stops at the first failure, so
+its count varies a little from run to run.
 
 ========================= ========= =========== ===== =================
 check                     states    rules fired time  result
 ========================= ========= =========== ===== =================
-run_protocol              2,026,863 13,258,930  46 s  no error
-run_protocol_no_reset     846,382   3,998,187   23 s  no error
-slice_pipeline_a0         1,490,403 13,110,554  92 s  no error
-slice_pipeline_b0_patched 251,011   887,514     6 s   fourth pass found
-slice_pipeline_b0         1,860,143 15,423,226  106 s no error
+run_protocol              2,026,863 13,258,930  56 s  no error
+run_protocol_no_reset     846,382   3,998,187   28 s  no error
+slice_pipeline_a0         1,490,403 13,110,554  91 s  no error
+slice_pipeline_b0_patched 250,552   819,758     6 s   fourth pass found
+slice_pipeline_b0         1,860,143 15,423,226  111 s no error
 ========================= ========= =========== ===== =================
 
 Broken copies

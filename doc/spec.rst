@@ -234,7 +234,7 @@ The wait of the oldest beat is bounded. The cycle-level pipeline model
 beats pass the oldest waiting beat and that it waits at most seven cycles as
 the oldest; limits of four passes or six cycles fail in the model. The
 sequence that reaches the bound is given in the description of the protocol
-models. The model is smaller than the slice (queue of ten, window of four), so
+models. The model is smaller than the slice (queue of nine, window of four), so
 the bound is shown for the model's size only.
 
 Input queue and ready loop
@@ -495,6 +495,13 @@ of the START, and the register file sets CMD_ERROR in the cycle in which that
 START completes. A write of 1 to a sticky bit clears it, unless an event sets
 it in the same fabric cycle, and then the set wins. A DONE event that occurs
 while the fabric reset or its copy is asserted is lost.
+
+In B0, PAD_DROP (STATUS bit 10) crosses as a toggle event with an acknowledge
+(see `Metal-only respin B0`_) and follows the same rule. Its core-side flops
+are cleared only by the fabric reset's copy, and its fabric stages and sticky
+bit by the fabric reset. A core reset alone therefore neither sets nor clears
+PAD_DROP, and a drop that occurs while the fabric reset or its copy is asserted
+is lost. A write of 1 to bit 10 clears PAD_DROP like the other sticky bits.
 
 Throughput
 ----------
@@ -902,20 +909,23 @@ oldest waiting beat has been passed over three times. A pass-over is a cycle
 in which another beat issues while the oldest waits. The patch keeps its state
 in four spare flops:
 
-=====  ==========================================================
-flop   value in cycle c+1
-=====  ==========================================================
-P      a pass-over occurred in cycle c
-N      the oldest beat issued in cycle c
-C      2-bit count, set to X of cycle c
-=====  ==========================================================
+=====  ===========================  ===============================================
+flop   register                     value in cycle c+1
+=====  ===========================  ===============================================
+P      ``u_sched.pass_event_q``     a pass-over occurred in cycle c
+N      ``u_sched.oldest_issued_q``  the oldest beat issued in cycle c, or the core
+                                    reset was asserted
+C      ``u_sched.pass_count_q``     2-bit count, set to X of cycle c
+=====  ===========================  ===============================================
 
-In each cycle X = 0 if N is set, and X = C + P otherwise. Younger beats wait
-while X is 3. Taking P into X closes the cycle in which a fourth younger beat
-would pass while the registered event was still on its way into C. N zeroes
-the count and the event of a beat that has just left, so a new oldest beat
-starts from zero. X comes from flops, so one gate joins the decision path.
-A younger beat then passes the oldest at most three times.
+In each cycle X = 0 if N is set, and X = C + P, held at 3, otherwise. Younger
+beats wait while X is 3. Taking P into X closes the cycle in which a fourth
+younger beat would pass while the registered event was still on its way into
+C. N zeroes the count and the event of a beat that has just left, so a new
+oldest beat starts from zero. X comes from flops, so one gate joins the
+decision path. A younger beat then passes the oldest at most three times. The
+core reset sets N, so C is zero in the cycle after the reset ends, and P and C
+need no reset of their own.
 
 Change 2 (top): STATUS bit 10, PAD_DROP, is a sticky bit, set when the ingress
 band drops a padded row and cleared by writing 1. A drop sets a pending flop in
@@ -926,6 +936,27 @@ toggle. The flip clears the pending flop unless another drop comes in the same
 cycle. Drops in consecutive core cycles are never lost, and the fabric sees one
 event for each flip. The toggles, the pending flop and all their stages follow
 the reset rule of the other status events. In A0 bit 10 reads 0.
+
+A drop is a beat taken at ingress with at least one padded row, so a beat of
+four padded rows counts too. The acknowledge adds a crossing from the fabric to
+the core, in which the first core stage samples the fabric's second
+synchronizer stage. Because the flip that carries a drop can wait for the
+acknowledge of the previous one, a drop reaches STATUS within the bound that
+*Interface of the tile* gives in its section Registers. The change adds these
+flops:
+
+=========================================================  ======  =======================
+register                                                   domain  cleared by
+=========================================================  ======  =======================
+``u_pad_drop_sync.g_handshake.pending_q``                  core    the fabric reset's copy
+``u_pad_drop_sync.toggle_q``                               core    the fabric reset's copy
+``u_pad_drop_sync.g_handshake.u_back_sync.stage1_q``       core    the fabric reset's copy
+``u_pad_drop_sync.g_handshake.u_back_sync.stage_q``        core    the fabric reset's copy
+``u_pad_drop_sync.u_sync.stage1_q``                        fabric  the fabric reset
+``u_pad_drop_sync.u_sync.stage_q``                         fabric  the fabric reset
+``u_pad_drop_sync.toggle_seen_q``                          fabric  the fabric reset
+``u_regs.pad_drop_q``                                      fabric  the fabric reset
+=========================================================  ======  =======================
 
 Change 1 awaits the customer's long-encoder workload review and change 2 the
 customer's driver team. Both revisions ship.

@@ -394,6 +394,36 @@ def test_pad_drop_only_in_b0():
         assert tile.ahb_read(model.REG_STATUS)[0] & model.STATUS_PAD_DROP == expected
 
 
+def test_pad_drop_clear_and_resets():
+    tile = model.Tile("B0")
+
+    # No drop without padding
+    start_run(tile, 64, 1)
+    tile.broadcast_pass()
+    send_block(tile, 0, model.block_order())
+    assert not tile.ahb_read(model.REG_STATUS)[0] & model.STATUS_PAD_DROP
+    tile.drain()
+
+    # A drop sets it, a write of 0 keeps it and a write of 1 clears it
+    start_run(tile, 60, 1)
+    tile.broadcast_pass()
+    send_block(tile, 0, model.block_order())
+    tile.ahb_write(model.REG_STATUS, model.STATUS_DONE)
+    assert tile.ahb_read(model.REG_STATUS)[0] & model.STATUS_PAD_DROP
+    tile.ahb_write(model.REG_STATUS, model.STATUS_PAD_DROP)
+    assert not tile.ahb_read(model.REG_STATUS)[0] & model.STATUS_PAD_DROP
+
+    # Kept through a core reset alone, cleared by a fabric reset
+    tile.drain()
+    start_run(tile, 0, 1)
+    tile.broadcast_pass()
+    tile.ingress_beat(0, 0, 0, 0, True)
+    tile.core_reset()
+    assert tile.ahb_read(model.REG_STATUS)[0] & model.STATUS_PAD_DROP
+    tile.fabric_reset()
+    assert not tile.ahb_read(model.REG_STATUS)[0] & model.STATUS_PAD_DROP
+
+
 def test_no_beat_after_last_block():
     tile = model.Tile()
     start_run(tile, 64, 2)

@@ -219,6 +219,7 @@ var
   limit: QueueCount;
   block_younger: boolean;
   event_count: 0..1;
+  pass_total: 0..3;
   decided: Stage;
   tag: Tag;
 begin
@@ -300,13 +301,22 @@ begin
   else
     limit := (queued < WINDOW) ? queued : WINDOW;
     block_younger := false;
+
+    -- Total of passes: zero after the oldest beat issued, else count plus event, saturating
     if VARIANT != 0 then
       event_count := pass_event ? 1 : 0;
+      if oldest_issued then
+        pass_total := 0;
+      elsif pass_count + event_count > 3 then
+        pass_total := 3;
+      else
+        pass_total := pass_count + event_count;
+      endif;
     endif;
     if VARIANT = 1 then
       block_younger := pass_count = 3;
     elsif VARIANT = 2 then
-      block_younger := !oldest_issued & pass_count + event_count >= 3;
+      block_younger := pass_total = 3;
     endif;
     for index: QueueIndex do
       if pick = QUEUE_DEPTH & index < limit then
@@ -327,13 +337,7 @@ begin
 
   -- Update the pass-over flops and the watch
   if VARIANT != 0 & !draining then
-    if oldest_issued then
-      pass_count := 0;
-    elsif pass_count + event_count > 3 then
-      pass_count := 3;
-    else
-      pass_count := pass_count + event_count;
-    endif;
+    pass_count := pass_total;
     pass_event := pick > 0 & pick < QUEUE_DEPTH;
     oldest_issued := pick = 0;
   endif;
