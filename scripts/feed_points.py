@@ -11,6 +11,7 @@ INSET = 20.0
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--update", help="configuration whose sources lists are replaced")
+parser.add_argument("--check", help="configuration whose sources lists must match")
 args = parser.parse_args()
 
 # Read the die and the upright M7 straps of each supply net
@@ -65,14 +66,23 @@ for supply in ("VDD", "VSS"):
     block += [f'  ["M7", {strap:.3f}, {y:.1f}],' for strap, y in points[supply]]
     block.append("]")
 text = "\n".join(block) + "\n"
-if not args.update:
+target_file = args.update or args.check
+if not target_file:
     sys.stdout.write(text)
     sys.exit(0)
-with open(args.update) as source:
+with open(target_file) as source:
     config = source.read()
 pattern = re.compile(r"sources\.VDD = \[\n.*?\]\nsources\.VSS = \[\n.*?\]\n", re.S)
-if not pattern.search(config):
-    sys.exit(f"FAIL: {args.update} has no sources lists to replace")
-with open(args.update, "w") as target:
+found = pattern.search(config)
+if not found:
+    sys.exit(f"FAIL: {target_file} has no sources lists")
+
+# Compare with the configuration, or replace its lists
+if args.check:
+    if found.group(0) != text:
+        sys.exit(f"FAIL: feed points of {target_file} differ from the straps of {args.def_file}")
+    print("PASS: feed points")
+    sys.exit(0)
+with open(target_file, "w") as target:
     target.write(pattern.sub(lambda match: text, config, count=1))
-print(f"updated {args.update}")
+print(f"updated {target_file}")

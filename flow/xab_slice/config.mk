@@ -71,7 +71,9 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
-export HOLD_SLACK_MARGIN = 10
+# Repair hold to 15 ps by the router's estimate, because the sign-off reads port and
+# scan paths up to 3 ps lower, and a slice path can read a few ps lower in the tile
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

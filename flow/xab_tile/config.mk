@@ -83,7 +83,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export TILE_LAYOUT_SDC = $(TILE_FLOW_DIR)/layout.sdc
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Repair hold to 15 ps by the router's estimate, because the sign-off reads the band's
+# scan hops up to 3 ps lower
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -26,7 +26,7 @@ check_timing = env FLOW_HOME=$(FLOW_HOME) $(3) tools/timing/run_tcl.sh $(1) $(2)
 
 .PHONY: checks check-slice check-tile check-scan check-flat check-faults \
 	check-slice-utilization check-slice-slvt check-slice-spares check-slice-scheduler \
-	check-tile-channels check-tile-slvt check-tile-spares \
+	check-tile-channels check-tile-slvt check-tile-spares check-tile-feed-points \
 	check-scan-slice check-scan-tile check-flat-slice
 
 checks: check-slice check-scan-slice check-tile check-scan-tile check-flat
@@ -50,7 +50,7 @@ check-slice-scheduler:
 		CHECK_SPEF=$(SLICE_FINAL_SPEF) CHECK_SDC=$(SLICE_SDC) CHECK_TARGET_PS=120)
 
 # Tile
-check-tile: check-tile-channels check-tile-slvt check-tile-spares
+check-tile: check-tile-channels check-tile-slvt check-tile-spares check-tile-feed-points
 
 check-tile-channels:
 	$(PYTHON) $(CHECKS)/channels.py $(TILE_FINAL_DEF) --lef $(TILE_LEFS) --block xab_slice --count 4 --max-channel 10
@@ -60,6 +60,9 @@ check-tile-slvt:
 
 check-tile-spares:
 	$(PYTHON) $(CHECKS)/spares.py $(TILE_FINAL_DEF) --lef $(TILE_LEFS) --share 3 --reach 20
+
+check-tile-feed-points:
+	$(PYTHON) scripts/feed_points.py $(TILE_FINAL_DEF) --check signoff/xab_tile.toml
 
 # Scan shift on the final netlists
 SCAN_MODELS = --cells $(CHECK_PLATFORM)/verilog/stdcell \
@@ -137,6 +140,9 @@ check-faults:
 		CHECK_CORNER=SS CHECK_MODE=func CHECK_TOP=xab_tile \
 		CHECK_NETLISTS="$(TILE_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)" CHECK_SPEF=$(TILE_FINAL_SPEF) \
 		CHECK_BLOCK_SPEF="xab_slice $(SLICE_FINAL_SPEF)" CHECK_SDC=$(FAULT_BUILD)/tile_tight_clock.sdc)
+	$(PYTHON) $(FAULTS)/move_feed_point.py signoff/xab_tile.toml $(FAULT_BUILD)/moved_feed_point.toml 1.0
+	$(call expect_failure,feed_points) "FAIL: feed points" \
+		$(PYTHON) scripts/feed_points.py $(TILE_FINAL_DEF) --check $(FAULT_BUILD)/moved_feed_point.toml
 	$(call expect_failure,scheduler) "FAIL: scheduler decision paths" \
 		$(call check_timing,$(CHECKS)/scheduler_paths.tcl,$(FAULT_BUILD)/scheduler_run.log,\
 		CHECK_CORNER=SS CHECK_TOP=xab_slice CHECK_NETLISTS=$(SLICE_FINAL_NETLIST) \

@@ -13,6 +13,31 @@ report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
+# Report the worst paths that end inside each hardened block, to set beside the block alone
+if {[info exists ::env(CHECK_BLOCK_SPEF)]} {
+  set register_pins [all_registers -data_pins]
+  foreach {master spef} $::env(CHECK_BLOCK_SPEF) {
+    foreach instance [get_cells -hierarchical -filter "ref_name == $master"] {
+      set name [get_full_name $instance]
+      set ends {}
+      foreach pin $register_pins {
+        if {[string match "$name/*" [get_full_name $pin]]} {
+          lappend ends $pin
+        }
+      }
+      foreach {side label} {max setup min hold} {
+        set path [lindex [find_timing_paths -path_delay $side -to $ends] 0]
+        if {$path eq ""} {
+          puts "FAIL: no timed $label path ends inside $name"
+          exit 1
+        }
+        puts [format "inside %s: %s slack %.1f ps to %s" $name $label \
+          [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+      }
+    }
+  }
+}
+
 # Judge the worst setup and hold slack of every path group
 set failed 0
 foreach {side label} {max setup min hold} {
