@@ -21,5 +21,15 @@ SLICE_FLOW_TOOL = $(FLOW_TOOL) \
 	CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 25 -max_slew 50" \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_slice_post_route.tcl
 
+# Repair the routed tile on extracted wires too
+TILE_FLOW_TOOL = $(FLOW_TOOL) \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_tile_post_route.tcl
+
 # Equivalence of a layout netlist against the RTL: work folder, netlist, synthesis stages, then the sources
 SLICE_EQUIV = tools/equiv/xab_slice.sh
+
+# Equivalence of the respin's slice, which starts the proof from a reset
+SLICE_B0_EQUIV = tools/equiv/xab_slice_b0.sh
+
+# Equivalence of the respin's tile, with the slices as boxes
+TILE_B0_EQUIV = tools/equiv/xab_tile_b0.sh
