@@ -19,7 +19,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=3 \
 	SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
-	$(FLOW_TOOL) \
+	$(TILE_FLOW_TOOL) \
 	-o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
 # Write a stage's database as DEF
