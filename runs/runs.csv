@@ -29,3 +29,8 @@ tile-r14,final,91.1,0,9.2,3,0,
 tile-r15,final,67.1,0,10.4,3,0,5501
 tile-r16,final,67.1,0,10.4,3,0,5501
 tile-r17,final,77.8,0,8.7,1,0,
+slice-r18,final,26.3,0,9.3,4,0,3466
+tile-r18,final,64.1,0,8.9,0,0,
+slice-r19,final,27.9,0,18.3,9,0,3485
+tile-r19,final,51.0,0,9.8,0,0,
+tile-r20,final,50.6,0,17.8,0,0,6259
