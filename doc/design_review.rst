@@ -5,7 +5,7 @@ The plan of the tile was reviewed before any design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. R1 to R9 come from that review. S1 to S5
 come from a second review of the control sequencing, the crossings and the B0
-changes. Each fix is written into the *Specification of the tile*, in the
+changes. C1 to C6 come from a review of the built design at closure. Each fix is written into the *Specification of the tile*, in the
 section named in the table. No requirement was eased.
 
 .. list-table::
@@ -155,8 +155,9 @@ section named in the table. No requirement was eased.
        taken as zero when a registered flag shows that the previous oldest beat
        has just issued. A spare flop holds the flag (Metal-only respin B0).
      - Slice pipeline model, B0 variant, with the uncorrected rule as a
-       counterexample. B0 is not built yet. Its bench run with an oldest beat
-       passed over repeatedly, and its equivalence and timing, cover it then.
+       counterexample. B0 bench runs ``pass_over`` (the counterexample in all
+       four slices) and ``three_passes``. B0 equivalence and timing after the
+       ECO.
    * - S5
      - Change 2 of B0 flipped a toggle on every padded-row drop. Drops in two
        consecutive core cycles flipped it twice before the fabric sampled it,
@@ -164,8 +165,62 @@ section named in the table. No requirement was eased.
      - medium
      - A drop sets a pending flop in the core domain, and the toggle flips only
        after the previous flip has been acknowledged (Metal-only respin B0).
-     - B0 is not built yet. Its bench run with drops in consecutive core
-       cycles, and its sign-off crossing check, cover it then.
+     - B0 bench run ``pad_drop`` (drops in consecutive core cycles at
+       several fabric phases, a clear in the cycle of a set, each reset
+       alone). B0 sign-off crossing check after the ECO.
+   * - C1
+     - The input queue had ten entries, but no stimulus that keeps to the
+       credits can fill the tenth: the oldest beat is held only by a decision
+       of the five cycles before, so the queue issues again before the tenth
+       credit returns as a beat. The tenth entry was logic without a function.
+     - low
+     - Nine entries, ten credits; the data slots stay at ten because a slot is
+       freed a cycle after its beat issues (Input queue and ready loop).
+     - ``make proof``: k-induction proof of both bounds under any beat order,
+       nine waiting beats reached, and a loop one cycle shorter seen to
+       overflow. Queue and slot overflow assertions. Bench run
+       ``conflict_free`` at 512 cycles.
+   * - C2
+     - Hold at FF read +8.7 ps at the tile and +9.2 ps flat, under the
+       layout's own 10 ps margin, because the router repairs hold to its own
+       extraction and the tile had no repair after routing.
+     - low
+     - Both levels repair hold to 15 ps, the tile after routing too.
+     - Runs r19 and r20 (slice +18.3 ps, tile +17.8 ps, flat +17.4 ps), and
+       the whole sign-off run of record.
+   * - C3
+     - The size target is stated as placed, but the documents gave only
+       synthesized cell counts.
+     - low
+     - The specification's size table and the README give the placed cells
+       of each level from the final database, beside the estimate.
+     - The whole sign-off run of record (``placed_cells`` of each level).
+   * - C4
+     - The tile's whole sign-off had been run with ideal supplies, not on the
+       layout that meets the drop from the chip's feed points.
+     - medium
+     - The feed points are generated from the tile's straps and checked by
+       ``make checks``, and the whole run is repeated on the final layout.
+     - The whole sign-off run of record, ``ir`` at both levels.
+   * - C5
+     - A false tag match that only delays a beat (slice mutant 25) survived,
+       because no run fixed the issue cycle of any beat.
+     - low
+     - None needed in the design.
+     - Bench run ``order``: a directed block whose fifteen handshakes are
+       checked against the cycles that the issue rule gives. The mutant is
+       now caught.
+   * - C6
+     - The specification did not say when PHASE returns to idle after the
+       last drain beat and the last cleared word, so a ``ctl_idle`` held high
+       during a drain (tile mutant 14, slice mutant 96) had no rule to break.
+     - low
+     - The core is idle from cycle max(H + 2, W + 4) after drain beat 511 is
+       taken in H and the last zero is written in W (Control sequencing).
+       The mutants change no port, because ``ctl_idle`` is read only where
+       the drain term is already low.
+     - Bench run ``ahb``: STATUS read in every fabric cycle across three
+       drain ends, each checked against the computed edge.
 
 Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
 agree that QN is the inverse of the selected input, so the chains invert as

@@ -428,6 +428,20 @@ before the credit arrives and stays low until after the write. The drain phase
 ends when the 512th beat has been taken on ``drn_`` and every slice reports
 ``ctl_idle`` again. PHASE then becomes idle and DONE is set.
 
+If drain beat 511 is taken in cycle H and the slices write their last zero in
+cycle W, the core is in the idle phase from cycle max(H + 2, W + 4).
+``ctl_idle`` rises in W + 2, and its register stage and the phase register add
+a cycle each. The word of a drain read decided in cycle c is sent on
+``dr_valid`` in c+4 and offered on ``drn_`` in c+6 at the earliest, the cycle
+of its zero write, so when ``drn_tready`` has stayed high through the drain, W
+is the cycle in which beat 511 is first offered. The core is then idle from
+H + 4 if beat 511 is taken at once, from H + 3 if it waits one cycle and from
+H + 2 if it waits longer, and every accumulator is zero by then. A STATUS
+read shows the phase that the core held at the third fabric edge before its
+address phase ends. The first read that shows idle therefore ends its address
+phase at the fourth fabric edge after the core enters idle, three to four
+fabric periods later.
+
 STALLS counts the core cycles from START to the end of the drain in which
 ``ing_valid`` is high and ``ing_ready`` low, saturating at 0xFFFFFFFF. It
 samples the port at the pin register, so it counts from the first cycle of the

@@ -19,7 +19,7 @@ Running the testbench
 --timing``) in ``build/bench`` and runs every run from the
 project's root, with ``+period_ns=1.176`` last, as sign-off does. A run passes
 when its last bench line is ``BENCH PASS`` and no line says ``BENCH FAIL``.
-Each run takes under three seconds, and all ten take about seven. You can pick
+Each run takes under three seconds, and all ten take about ten. You can pick
 runs with ``BENCH_TESTS`` and another period with ``PERIOD_NS``.
 
 ``tools/sim/xcheck.sh`` runs the bench in the four-state simulator: the
@@ -59,8 +59,10 @@ Block plans are permutations of the 512 tags, except in two runs. The
 ``order`` run has a pair of blocks made of runs of equal tags: x four times
 then y twice on an empty queue (y arrives while the fourth window entry issues
 with its tag), twelve beats drawn from three tags, and sixteen equal beats,
-which keep every slice queue at nine entries. The ``ahb`` run has a run of 43
-blocks of one beat, each with ``ing_last``, ahead of a full final block.
+which fill every slice queue to its nine entries. The same run has a block
+that opens with fifteen hand-placed beats of three tags (see `Exact cycle
+counts`_). The ``ahb`` run has a run of 43 blocks of one beat, each with
+``ing_last``, ahead of a full final block.
 
 Models
 ------
@@ -156,17 +158,20 @@ order             block 0 in the conflict-free order with bubbles, which must  R
                   tags in reverse (equal tags 1 to 15 beats apart); the last
                   block ending on tag (0, 0, 0) after a 20-cycle gap; a run
                   of two blocks of equal-tag runs; the worst-wait trace of
-                  the pipeline model against a reference run; a final block
-                  ending on three beats of tag (0, 0, 0), in every slice and
-                  in slice 0 alone
+                  the pipeline model against a reference run; a block
+                  opening with tags x x x P P Q and nine x, every handshake
+                  in its exact cycle; a final block ending on three beats of
+                  tag (0, 0, 0), in every slice and in slice 0 alone
 ahb               every register and field, byte access and ignored address    R4, R6, R7,
                   bits, deselected and idle transfers, unused offsets, CONFIG  S3
                   writes and START during a run (CMD_ERROR, new CONFIG used
                   only at the next START), W1C of DONE swept across the cycle
                   that sets it, START at ten offsets around the end of a
-                  drain (refused in the drain, else DONE still set), BLOCKS
-                  reads during 43 one-beat blocks, first-cycle write after a
-                  fabric reset
+                  drain (refused in the drain, else DONE still set), STATUS
+                  read in every fabric cycle across the end of three drains,
+                  PHASE idle exactly as *Specification of the tile* gives it,
+                  BLOCKS reads during 43 one-beat blocks, first-cycle write
+                  after a fabric reset
 reset_core        core reset at the minimum length in load, run and drain at   R3, R6, R7,
                   four clock phases, then START in the first fabric cycle      S2, S3
                   after release, reload and restart; core reset with a K
@@ -216,8 +221,9 @@ waits for its own tag.
      - run
      - what the bench checks
    * - Fourth pass in B0 as first patched
-     - none
-     - not built yet (B0)
+     - ``pass_over`` (B0)
+     - the last issue of the trace exactly two cycles after that of its
+       last beat alone, where the first patch gives one (section Revision B0)
    * - Worst case in A0
      - ``order``
      - the sums, and a drain that starts at most two cycles later than in
@@ -281,16 +287,69 @@ The DONE case opens ``reset_core`` with two runs of QBLOCKS 0, each followed
 by a core reset at the minimum length once DONE has been cleared, so that one
 of the resets meets the DONE toggle high.
 
+Exact cycle counts
+------------------
+
+Two checks hold the tile to a cycle count that follows from the rules of
+*Specification of the tile*, so that a beat or a phase that waits needlessly
+fails even when every sum comes out right.
+
+Fourth window entry. The ``order`` run sends a block into empty slices, with
+``ing_valid`` held high, that opens with fifteen beats:
+
+==========  ==================  ==================
+beats       tag (kind, j, g)    issue cycles
+==========  ==================  ==================
+0, 1, 2     x = (0, 0, 1)       4, 10, 16
+3, 4        P = (0, 0, 0)       7, 13
+5           Q = (0, 4, 0)       9
+6 to 14     x                   22 on, six apart
+==========  ==================  ==================
+
+Beat n is taken in cycle n, counted from the first handshake, reaches the
+slice input register in n + 3 and can issue from n + 4 (sections Pipeline,
+and Input queue and ready loop). The first x issues in 4 and the first P in 7.
+In cycle 9 the window holds x, x, P and Q, and Q issues as the fourth entry,
+because both x wait on the x in flight and the second P on the P decided in 7
+(Issue rule, rule 2). The second x issues in 10 and the second P in 13, once
+the first P has left the in-flight table. Every handshake needs one of the ten
+credits, and an issue in cycle c pays for a handshake in c + 3, so beats 0 to
+13 are taken in cycles 0 to 13 and beat 14 in 13 + 3 = 16. The bench checks
+all fifteen handshakes. A needless wait of Q, of the second x or of the second
+P moves one of them. Q differs from P only in row bit 2, the bit that slice
+mutant 25 inverts where the third window entry is compared with the fourth.
+That mutant marks the second P in flight for four more cycles, so it issues in
+15 and beat 14 is taken in 18.
+
+PHASE at the end of a drain. The ``ahb`` run reads STATUS in every fabric
+cycle, as pipelined reads without wait states, across the end of three drains
+with QBLOCKS 0 and ``drn_tready`` high through the drain. Beat 511 is taken in
+the cycle in which it is first offered, one cycle later and four cycles later.
+*Specification of the tile*, section Control sequencing, then puts the core in
+the idle phase from H + 4, H + 3 and H + 2, where H is the cycle that takes
+beat 511, and a read shows the phase that the core held at the third fabric
+edge before its address phase ends. For every read the bench finds that edge
+and requires drain before the core's idle edge and idle after it. An edge
+within 20 ps of the core's may show either. The three drains gave 7, 8 and 9
+reads of drain and then only idle. Every accumulator must be zero by then,
+which the next run checks, because its drain must match a scoreboard that
+starts from zero. A control that leaves the drain as soon as beat 511 is taken
+goes idle in H + 2 and fails the first two drains. Tile mutant 14 and slice
+mutant 96, which leave all or part of the drain out of ``ctl_idle``, keep
+these counts, as `Mutants`_ explains.
+
 Own checks
 ----------
 
 Every own check was seen to fail on a broken copy of the RTL in the build
-folder. The first row is a four-state run, the rest are Verilator runs.
+folder, or on a broken copy of the bench for the guards of a check. Rows that
+name the four-state run ran in the four-state simulator, the rest in Verilator.
 
 ==========================================  ==========================================================
 broken copy                                 result
 ==========================================  ==========================================================
 ``bc_last`` register without reset          four-state run: ``core control output unknown ... bc_last x``
+``bc_kind`` register without reset          four-state run: ``core control output unknown ... bc_kind x ...``
 ``bc_valid`` register without reset         random start: ``broadcast beat beyond the run's query blocks``
 ``ing_ready`` not gated by the reset        ``reset_core``: ``core handshake output still high after rst_core_n fell``
 two drain lanes swapped                     ``workload``: ``drain beat 0 kind 0 row 0 element 6: 1ed6, expected 1ed3``
@@ -311,29 +370,43 @@ acknowledge ahead of the core reset copy    ``reset_core``: ``START at reset off
                                             fabric edges after rst_core_n fell``
 bridge request kept through a core reset    ``reset_core``, START sweep moved to the front: ``kvl_tready taken
                                             a beat outside a load``
+false tag match, third and fourth entry     ``order``: ``beat 14 of the fourth-entry block taken 18 cycles after
+                                            beat 0, expected 16``
+drain left for idle without ``ctl_idle``    ``ahb``: ``PHASE reads 10 from fabric edge 24692.047 ns, core idle
+                                            expected at 24693.898 ns, beat 511 offered for 1 cycles``
+bench reads STATUS only after the drain     ``ahb``: ``pipelined STATUS reads did not cross the end of the drain``
+bench reads STALLS in place of STATUS       ``ahb``: ``pipelined STATUS read not completed without wait state``
+bench expects run in place of drain         ``ahb``: ``PHASE reads 11 at the end of a drain``
 ==========================================  ==========================================================
 
 Results
 -------
 
-All ten runs pass on the RTL as committed. Together they take 6.9 s on two
-threads, after a build of about three and a half minutes.
+All ten runs pass on the RTL with the nine-entry slice queue
+(``xab_pkg::SLICE_QUEUE_DEPTH`` 9, ``xab_pkg::SLICE_CREDITS`` 10). The times
+are those of ``tools/sim/run_bench.sh`` on 2026-12-24, one run after another,
+9.5 s in all after a build of about four minutes on three threads.
 
 =============  ======  ======  ===========================================================
 run            result  time    figure
 =============  ======  ======  ===========================================================
-workload       pass    0.1 s   ``sustained_block_cycles`` 516 (limit 640), ``adder_lanes`` 8
+workload       pass    0.2 s   ``sustained_block_cycles`` 516 (limit 640), ``adder_lanes`` 8
 conflict_free  pass    0.1 s   ``conflict_free_block_cycles`` 512 (limit 512)
 padding        pass    0.3 s
-backpressure   pass    0.5 s
+backpressure   pass    0.4 s
 fp_special     pass    0.2 s
-order          pass    0.4 s   worst-wait drain 25 cycles, reference 23; drain cases 35 and 33
-ahb            pass    1.3 s
-reset_core     pass    2.4 s   core reset across START: 20 ERROR, 37 OKAY
-reset_fabric   pass    1.0 s   fabric reset in START: no run after the first edge, a run
+order          pass    0.7 s   worst-wait drain 25 cycles, reference 23; fourth-entry block
+                               beat 14 in cycle 16; drain cases 39 and 33
+ahb            pass    2.1 s   core idle 3, 2 and 1 cycles after beat 511 is taken, with 7,
+                               8 and 9 reads of drain
+reset_core     pass    2.5 s   core reset across START: 20 ERROR, 37 OKAY
+reset_fabric   pass    1.8 s   fabric reset in START: no run after the first edge, a run
                                after the second to fourth, in both passes
-reset_both     pass    0.6 s
+reset_both     pass    1.2 s
 =============  ======  ======  ===========================================================
+
+The four-state run and the three random-start runs of ``tools/sim/xcheck.sh``
+pass on the same RTL and bench.
 
 Mutants
 -------
@@ -344,43 +417,63 @@ bench with the mutants in ``u_slice0``. Its build needs the bench's own
 ``fakeram_256x128`` model in the slice's bench files, because the slice
 configuration lists only the slice's own macro.
 
+The figures come from ``signoff run signoff/xab_tile.toml --only
+lock,design,bench,coverage,mutants -j 3`` and the same command with
+``signoff/xab_slice.toml``, both run on 2026-12-24 on the nine-entry queue and
+this bench. The queue change gave a new draw, so the numbers do not match
+those of earlier runs.
+
 ======  =======  ===========  ======  ===================================
 level   draw     caught       bar     survivors
 ======  =======  ===========  ======  ===================================
 tile    all      27 of 30     85%     0, 9, 14
-tile    control  16 of 20     70%     90, 93, 105, 109
-slice   all      29 of 30     85%     25
+tile    control  18 of 20     70%     92, 107
+slice   all      30 of 30     85%     none
 slice   control  18 of 20     70%     96, 97
 ======  =======  ===========  ======  ===================================
 
-The equal-tag blocks of ``order`` catch tile mutants 25 and 107 and slice
-mutants 12 and 25 of the first draw. The BLOCKS bound and the START sweep of
-``ahb`` catch tile mutants 95 and 102, the held broadcast beat of
-``reset_core`` catches 106, and the sticky pass of ``fp_special`` catches
-slice mutant 11. The survivors change no port behaviour that the interface
-fixes.
+Without the fourth-entry block the same draw left slice mutant 25 alive (29
+of 30), the false match that the earlier draw also left. The block catches it
+with beat 14 taken in cycle 18. The ``order`` run also catches tile mutants 25
+and 105 and slice mutant 12, and ``ahb`` catches tile mutants 20, 94 and 101.
+
+The two survivors of the earlier draw that changed only the tenth queue entry
+are gone with that entry. Every mutant of the new draw in the queue's entry
+logic is caught, those of the ninth and last entry among them (tile 102,
+``first_free[8]`` stuck at 0, and slice 28, ``shift[8]`` inverted, both by
+``fp_special``), so the runs fill the queue. The survivors below change no port
+behaviour that the interface fixes.
 
 =====================  ==========================================================================
 survivor               reason
 =====================  ==========================================================================
 tile 0                 The write flag of the register file follows an address phase in any
-                       state. That changes the state only when HREADY is high while the tile
-                       holds HREADYOUT low, which AHB-Lite never gives, because a slave in its
-                       own data phase sees its own HREADYOUT as HREADY.
-tile 9, 109, slice 97  The reset term of a partial slot's clock gate is lost. The slots hold no
-                       reset state, and every slot is written before it is read.
-tile 14, slice 96      ``ctl_idle`` stays high during a drain. The drain phase also waits for
-                       the 512th ``drn_`` beat, so the only effect is that PHASE may become idle
-                       a cycle or two earlier, a latency that the specification leaves open.
-tile 90, 105           Both change only the tenth queue entry, which no run fills. The
-                       equal-tag runs hold every queue at nine entries for hundreds of cycles,
-                       because a credit returns six cycles after its issue, when the window
-                       always has a beat free to issue.
-tile 93                ``bc_kind`` keeps its value through a core reset, but it is read only
-                       with ``bc_valid``, and the next beat loads it.
-slice 25               The tag compare against the fourth window entry adds a false match to an
-                       older entry, which only delays that entry. The sums do not change, and
-                       no run fixes the issue cycle of such a beat.
+                       state. In every state but the ready one HREADYOUT is low, so the flag
+                       changes only when HREADY is high while the tile holds HREADYOUT low.
+                       AHB-Lite never gives that, because a slave in its own data phase sees
+                       its own HREADYOUT as HREADY.
+tile 9, 107, slice 97  The reset term of a partial slot's clock gate is lost, so the slot keeps
+                       its data through a reset instead of loading the input bus. A slot is
+                       read only in the cycle after its beat issues, and it was written through
+                       the same gate while that beat sat in the input register. A reset in
+                       between empties the queue and the release register, so no data from
+                       before a reset is ever read.
+tile 14, slice 96      Tile 14 leaves the drain out of ``ctl_idle``, slice 96 only the cycle
+                       after ``ctl_drain_start``, so both differ only while a drain runs, up to
+                       the cycle after its last read issues. The control reads ``ctl_idle``
+                       through a register, two cycles after the state that it shows, in three
+                       places: to release the slices after a reset, before any drain, for the
+                       drain start, while no drain has started in the run, and for the end of
+                       the drain, once the 512th ``drn_`` beat has been taken, at least six
+                       cycles after the last drain read issues. None of these meets a cycle in
+                       which the mutants differ, so no port changes. All ten runs, the exact
+                       PHASE check among them, pass on broken copies with either change.
+tile 92                ``bc_kind`` keeps its value through a core reset. It is loaded in the
+                       cycle in which ``bc_valid`` rises, so it is right whenever ``bc_valid``
+                       is high, and the interface gives it only with ``bc_valid``. The
+                       four-state run of ``tools/sim/xcheck.sh`` catches it, because
+                       ``bc_kind`` is then unknown from power-up to the first broadcast beat,
+                       while the sign-off's runs start from known values.
 =====================  ==========================================================================
 
 What is not covered
@@ -389,16 +482,15 @@ What is not covered
 The queue occupancy assertion of finding R2 needs the slice's queue, which the
 bench cannot see, so R2 is covered only through the two block figures and the
 equal-tag blocks. R8 and R9 are timing and power-grid findings and are covered
-by sign-off. S4 and S5 belong to revision B0, which is not built yet, and so
-does the protocol models' trace of a fourth pass in B0 as first patched. The
-``ctl_idle`` term of the drain start does not show at the ports, as the drain
-case above explains. The W1C
-sweep proves that the clear was issued before, at and after the cycle that sets
-DONE, but the bench cannot tell from the ports which offset met that cycle, so
-a clear that wins over a set in the same cycle is not told apart from a clear
-one cycle late. STALLS is compared exactly except in the run that keeps
-``ing_valid`` high after the last block, where it is only bounded. Scan shift
-is not exercised here. The minimum reset lengths used are those of the
+by sign-off. S4 and S5 belong to revision B0 and are covered by its runs
+(section Revision B0). The ``ctl_idle`` term of the drain start does not show
+at the ports, as the drain case above explains, and neither does the drain's
+own term in ``ctl_idle`` (see `Mutants`_). The W1C sweep proves that the clear
+was issued before, at and after the cycle that sets DONE, but the bench cannot
+tell from the ports which offset met that cycle, so a clear that wins over a
+set in the same cycle is not told apart from a clear one cycle late. STALLS
+is compared exactly except in the run that keeps ``ing_valid`` high after the
+last block, where it is only bounded. Scan shift is not exercised here. The minimum reset lengths used are those of the
 ``func`` mode (8 ns core, 4 ns fabric).
 
 Two crossing faults cannot show in a zero-delay simulation, because there
@@ -412,3 +504,218 @@ CONFIG are now held in bridge registers that the fabric reset does not clear
 (*Specification of the tile*, section Clock-domain crossings). The bench does
 not cover that fault. The crossing check of the sign-off covers it on the
 netlist structure.
+
+Revision B0
+-----------
+
+The B0 testbench is the A0 testbench with three more runs. It is kept as a
+patch, ``eco/tb/b0_bench.patch``, which creates ``tb/xab_tb_b0.sv`` and adds
+four hooks to ``tb/xab_tile_tb.sv``: the include of that file, the names of the
+three runs, the PAD_DROP check in every STATUS read and the B0 figure of the
+worst-wait trace. ``make b0-tb`` copies ``tb/`` to ``build/b0/tb``, applies the
+patch and runs the ten A0 runs and the three B0 runs with
+``tools/sim/run_bench.sh`` on the RTL that ``make b0-rtl`` puts in
+``build/b0/rtl``. The bench includes its B0 file from its own folder, so a
+sign-off configuration of B0 must list ``build/b0/tb`` as an include folder
+and add ``+test=pass_over``, ``+test=three_passes`` and ``+test=pad_drop`` to
+the bench's runs.
+
+Two checks of the A0 runs change, because B0 changes what they see:
+
+=====================================  ============================  ==================================
+check                                  A0                            B0
+=====================================  ============================  ==================================
+STATUS bit 10 in every read            reads 0                       PAD_DROP against the drops that
+                                                                     the bench took, as below
+worst-wait trace of ``order``          last issue at most 2 cycles   last issue exactly 5 cycles after
+                                       after its last beat alone     its last beat alone
+=====================================  ============================  ==================================
+
+In B0 the oldest beat of the worst-wait trace still issues in cycle 17, but
+the two younger beats that pass it in cycles 14 and 15 in A0 now wait for it
+and issue in 19 and 20.
+
+PAD_DROP in every run
+~~~~~~~~~~~~~~~~~~~~~
+
+The bench counts a drop for every ingress handshake whose row block holds a
+row at or past the run's ENC_ROWS, and a clear at the end of the data phase of
+every STATUS write with bit 10 set. A drop while ``rst_fabric_n`` is low is
+lost, and one in the three core cycles after it rises may be lost, because the
+core's copy of that reset still holds. Every STATUS read is then judged at the
+end of its address phase:
+
+* PAD_DROP may read 1 only after a drop that came after the last clear and the
+  last fabric reset, or less than 40 ns before that clear.
+* PAD_DROP must read 1 once a drop that came after the last clear and fabric
+  reset is more than 40 ns old.
+
+The 40 ns is the bench's own bound for a drop to reach STATUS when it waits
+behind a flip that the fabric has not yet acknowledged. The specification
+gives no latency for it.
+
+Runs
+~~~~
+
+================  ===========================================================  ========
+run               what it does                                                 findings
+================  ===========================================================  ========
+pass_over         three traces at the end of a final block with ENC_ROWS 64,   S4
+                  so in all four slices: the protocol models' counterexample
+                  of a fourth pass, an oldest beat held by its own tag in
+                  flight and an oldest beat held by a busy group; in each,
+                  younger beats pass the oldest three times and then a
+                  fourth younger beat is free while the oldest still waits
+three_passes      a trace in row block 15 in which two beats in turn are       S4
+                  oldest and are passed exactly three times each; ENC_ROWS
+                  61, 62, 63 and 64 send it to slices 0 to q for q = 0 to 3
+pad_drop          eight pairs of drops in consecutive core cycles, each after  S5
+                  a clear and at another phase of the fabric clock, then 16
+                  drops in a row and a single drop; a clear swept in 0.625 ns
+                  steps across the cycle in which a lone drop sets PAD_DROP;
+                  a core reset alone in idle and in a run with the bit set,
+                  and with it clear after one drop, twice; a fabric reset
+                  alone with the bit set after one drop, twice, and during
+                  drops; a lone drop inside a fabric reset
+================  ===========================================================  ========
+
+The issue cycle of a beat does not show at the ports, so the traces are
+observed as in the worst-wait case of ``order``. Each trace ends the final
+block 40 idle cycles after a conflict-free prefix, so every slice starts it
+empty and the drain starts a fixed number of cycles after the last write. A
+reference run sends the trace's last beat alone. The drain latency, counted
+from the handshake of the ``ing_last`` beat, then differs between the two runs
+by the trace's last issue cycle less that of the lone beat, and the bench
+requires the figure below exactly. The trace itself must go in without a
+stall. The lone beat may meet one cycle of low ``ing_ready``, as the tile can
+lower it before the last beat of a run, which moves its handshake but not its
+latency.
+
+In the table a beat is sent to the slice in cycle n of the trace, starting at
+1, and can issue from cycle n + 2. A dash sends none.
+
+=======================  ==================================================  ======  =====  ========  ====
+trace                    beats (k, j, g) in cycles 1 onwards                 last    alone  B0        A0
+=======================  ==================================================  ======  =====  ========  ====
+model counterexample     (1,0,0) three times, (0,0,0) twice, -, -, (1,0,1),  16      14     2         1
+                         -, -, (0,1,1), (1,1,0)
+in-flight tag            (1,0,0) twice, (0,0,0), (1,0,1), (0,1,1), (1,1,0)   13      8      5         1
+busy group               (1,0,0), (0,0,1), (1,1,1), (0,1,0), (1,0,2),        17      12     5         1
+                         (0,0,3), (0,0,0), (1,0,1), (0,1,1), (1,1,0)
+three passes, twice      (0,15,0) twice, (0,15,1), (1,15,0), (1,15,2), -,    16      14     2         2
+                         -, (1,15,1) twice, (0,15,2), (0,15,4), (1,15,4)
+worst wait (``order``)   as in Counterexamples of the protocol models        20      15     5         2
+=======================  ==================================================  ======  =====  ========  ====
+
+The columns give the last issue cycle of the trace in B0, the issue cycle of
+the last beat alone, and the difference in B0 and in A0. In the in-flight
+trace the second (1, 0, 0) waits on its own tag until cycle 9 and the group A
+beats pass it in 5, 6 and 7. The fourth, free in 8, waits for it and then
+for its group, which the beats of 5 to 7 keep busy until 12. In the busy-group
+trace five group B beats issue in cycles 3 to 7, so (0, 0, 3) waits from 8 to
+12 while the group A beats pass it in 9, 10 and 11. In the last trace the
+count starts again from zero for the second oldest beat. A patch that blocked
+after two passes or kept the count across oldest beats gives 3 or more there.
+
+The ports show only the slowest slice, and ENC_ROWS can leave out only the
+higher slices. ``three_passes`` therefore runs its trace in slice 0 alone,
+then in slices 0 and 1, and so on, where the slices that take it behave alike.
+
+Clear and set in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification lets a set win over a clear in the same fabric cycle
+(*Specification of the tile*, section Status events), and a read whose address
+phase is a write's data phase returns the new value (section Bridge and
+AHB-Lite responses). The sweep makes that cycle visible. Each of its 45 steps
+reads STATUS, writes 1 to PAD_DROP and reads STATUS again in back-to-back
+transfers, so that the second read's address phase is the write's data phase,
+and reads PAD_DROP once more 60 ns later. The step starts at an offset from
+twelve core cycles before a lone drop, which grows by 0.625 ns from step to
+step. The three reads sort each step by the fabric cycle in which the drop
+set the bit:
+
+===========  ============  ==========  ==========================================
+first read   second read   60 ns on    set
+===========  ============  ==========  ==========================================
+1            0             0           before the first read
+0            0             0           between the first read and the clear
+0            1             1           in the clear's cycle, and the set won
+0            0             1           after the clear
+===========  ============  ==========  ==========================================
+
+A clear that won over a set in its own cycle would sort as the second row.
+Any other combination fails the run, and so does a sweep in which the first
+or the last row never occurs, because it did not cross the set, or in which
+the third row never occurs.
+
+Results
+~~~~~~~
+
+The figures come from the ``b0-tb`` recipe on the A0 RTL with both change
+patches of B0 applied, and on the A0 RTL alone. Together the
+13 runs take 13.4 s, after a build of about nine minutes on two threads.
+
+=============  =======  ======  ===========================================================  ===========
+run            B0       time    figure                                                       A0 RTL
+=============  =======  ======  ===========================================================  ===========
+workload       pass     0.2 s   ``sustained_block_cycles`` 517 (limit 640), A0 516           fail
+conflict_free  pass     0.1 s   ``conflict_free_block_cycles`` 512                           pass
+padding        pass     0.3 s                                                                fail
+backpressure   pass     0.6 s                                                                fail
+fp_special     pass     0.4 s                                                                pass
+order          pass     0.6 s   worst-wait drain 28 cycles, reference 23                     fail
+ahb            pass     2.1 s                                                                fail
+reset_core     pass     3.0 s                                                                pass
+reset_fabric   pass     1.9 s                                                                fail
+reset_both     pass     1.4 s                                                                pass
+pass_over      pass     0.5 s   drains 25, 28 and 28 cycles, references 23                   fail
+three_passes   pass     0.7 s   drain 25 cycles, reference 23, with ENC_ROWS 61 to 64        fail
+pad_drop       pass     1.6 s   sweep: 13 before the first read, 3 before the clear, 3 in    fail
+                                its cycle, 26 after
+=============  =======  ======  ===========================================================  ===========
+
+On the A0 RTL, ``workload``, ``padding``, ``backpressure``, ``ahb``,
+``reset_fabric``, ``three_passes`` and ``pad_drop`` fail with ``PAD_DROP reads
+0 ... ns after a padded row was dropped``, ``order`` with ``worst-wait trace:
+last issue 2 cycles after its last beat alone, expected 5`` and ``pass_over``
+with ``trace model counterexample: last issue 1 cycles after the last beat
+issues alone, expected 2``. The runs without a padded row pass there.
+
+Each new check was also seen to fail on a B0 copy of the RTL in the build
+folder with one fault:
+
+============================================  ====================================================================
+broken copy                                   result
+============================================  ====================================================================
+hold on the count alone, as first patched     ``pass_over``: ``last issue 1 cycles after the last beat issues
+                                              alone, expected 2``, and 1 for 5 in the other two traces
+younger beats held after two passes           ``three_passes``: ``last issue 3 cycles ... expected 2``
+count kept when the oldest beat issues        ``three_passes``: ``last issue 5 cycles ... expected 2``, 8 with
+                                              the later slice runs
+clear wins over a set in the same cycle       ``pad_drop``: ``no clear met the cycle that sets PAD_DROP and left
+                                              it set`` (sorted 13, 6, 0, 26)
+toggle flipped on every drop (S5)             ``pad_drop``: ``PAD_DROP not set after a pair of drops, trial 1``
+core toggle cleared by the core reset         ``pad_drop``: ``sticky bits 100 after core reset 0 with PAD_DROP
+                                              clear``
+core toggle kept through the fabric reset     ``pad_drop``: ``PAD_DROP set after fabric reset 0 with no new drop``
+pending drop kept after its flip              ``pad_drop``: ``PAD_DROP set again with no new drop, after a pair
+                                              of drops, trial 6``
+write of 1 to bit 10 ignored                  ``pad_drop``: ``PAD_DROP still set after W1C, after a pair of
+                                              drops, trial 1``
+bit 10 set only in the cycle of the event     ``pad_drop``: ``PAD_DROP fell without a clear after a pair of
+                                              drops, trial 0``
+bit 10 held at 1                              ``pad_drop``: ``PAD_DROP set before any padded row was dropped``
+============================================  ====================================================================
+
+Not covered in B0
+~~~~~~~~~~~~~~~~~
+
+The traces show only the last issue of each trace in the slowest slice that
+takes it, so which younger beat passed in which cycle is inferred from the
+issue rule, not seen. The 40 ns bound of PAD_DROP is the bench's and not the
+specification's. No drop is placed in a known cycle just before a core reset,
+so the bench does not check that a drop still on its way is carried through
+that reset. The four-state run, the scan shift, the mutants and the coverage
+have not been run on B0. The equivalence and timing of S4 and the crossing
+check of S5 belong to the sign-off of B0.
