@@ -34,3 +34,6 @@ $(B0_RTL_DONE): $(B0_RTL_SUMS)
 		fi; \
 	done
 	touch $@
+
+# B0 bench
+include eco/tb/b0_bench.mk
