@@ -813,26 +813,36 @@ top cells and spares, 15,000 x 0.14 um2 / 0.97      2,165 um2
 band area for them, 2,880 + 4 x 6 x 84 + 1,920 um2  6,816 um2
 ==================================================  =================
 
-The sizes above are the plan's. The RTL was frozen at commit 3773a03 with
-eight adder lanes, the largest setting and so the one nearest the planned
-25,000 cells, and the slice came out smaller than planned. Neither level is
-padded. The outline is derived again from the measured cell area:
+The sizes above are the plan's. The RTL was frozen with eight adder lanes,
+the largest setting and so the one nearest the planned 25,000 cells, and the
+slice came out smaller than planned. Neither level is padded. The RTL freeze
+is commit 0af53f8, which cut the slice queue to the nine entries that its
+occupancy bound needs. The outline is derived from the measured cell area,
+and the placed figures come from the sign-off of record (commit 4dc6e5e):
 
-==================================================  =================
+==================================================  ===================
 as built at RTL freeze                              figure
-==================================================  =================
-slice, synthesized cells                            15,636
-slice, final cells with tree, repair, spares, taps  22,600 (3,386 um2)
-slice core at 56%, 3,386 um2 / 0.56 + 5,618 um2     11,665 um2
-slice core as placed, 34.99 x 336.96 um             11,790 um2
-slice die                                           35.856 x 338.04 um
+==================================================  ===================
+slice, synthesized cells                            15,560
+slice, placed cells with tree, repair, spares       20,703 (3,412 um2)
+slice cells with taps, as the utilization counts    3,485 um2
+slice core at 56%, 3,446 um2 / 0.56 + 5,618 um2     11,772 um2
+slice core as placed, 34.938 x 336.96 um            11,773 um2
+slice die                                           35.802 x 338.04 um
 top, synthesized cells                              16,149
-tile, all levels, synthesized cells                 78,663
-tile die                                            165.618 x 475.2 um
-==================================================  =================
+top, placed cells                                   41,669 (5,755 um2)
+tile, all levels, synthesized cells                 78,359
+tile, all levels, placed cells, 41,669 + 4 x 20,703 124,481
+tile die                                            165.402 x 475.2 um
+==================================================  ===================
 
-The tile grew from the plan's 160 x 460 um because the egress registers need
-a 30 um strip along the south edge and the slices are 0.36 um wider.
+The slice's outline was sized for 3,446 um2 of final cells. The hold repair
+to 15 ps added about 40 um2, so the slice reads 56.6%. The tile places about
+8% more cells than the estimate of 115,000, because hold buffers on the wide
+buses and the scan chains (11,220 at the top, 2,062 in each slice) come on
+top of the logic. The tile grew from the plan's 160 x 460 um because the
+egress registers need a 30 um strip along the south edge and the slices are
+0.3 um wider.
 
 Each slice stands centred over its K/V pair, so neighbouring pairs stand back
 to back 0.06 um apart and the slice channels are 4 um, within the 10 um limit.
@@ -896,7 +906,7 @@ Spare cells
 A spare group holds two scan flops, a NAND2, a NOR2, an AND2, an OR2, an
 inverter, an AOI21, an OAI21, an XOR2 and a buffer, about 1.41 um2, with every
 input tied. Spare groups make up 3% of the cell area of each slice and of the
-top, about 76 groups a slice and 46 at the top, and every flop stands within
+top, 67 groups a slice and 121 at the top, and every flop stands within
 20 um of one, measured between cell centres. They are placed after global
 placement. Two groups stand beside each slice's
 scheduler for change 1, and four beside the ingress band's west end and the

@@ -2,33 +2,33 @@ name,figure,value
 xab_slice,bench_adder_lanes,8
 xab_slice,bench_conflict_free_block_cycles,512
 xab_slice,bench_sustained_block_cycles,516
-xab_slice,cell_area_um2,3385.74
-xab_slice,core_area_um2,5986.43
-xab_slice,die_area_um2,12120.8
+xab_slice,cell_area_um2,3411.92
+xab_slice,core_area_um2,5968.24
+xab_slice,die_area_um2,12102.5
 xab_slice,excepted_endpoints,0
 xab_slice,exceptions,5
-xab_slice,hold_slack_ns,0.013427
+xab_slice,hold_slack_ns,0.018338
 xab_slice,period_ns,1.176
-xab_slice,power_mw,39.4572
-xab_slice,setup_slack_ns,0.028575
-xab_slice,synth_cells,15636
-xab_slice,timed_endpoints,21434
-xab_slice,wire_length_um,200957
+xab_slice,power_mw,39.4611
+xab_slice,setup_slack_ns,0.027875
+xab_slice,synth_cells,15560
+xab_slice,timed_endpoints,21374
+xab_slice,wire_length_um,198842
 xab_tile,bench_adder_lanes,8
 xab_tile,bench_conflict_free_block_cycles,512
 xab_tile,bench_sustained_block_cycles,516
-xab_tile,cell_area_um2,5500.52
+xab_tile,cell_area_um2,5755
 xab_tile,conflict_free_cycles_at_8_lanes,512
-xab_tile,core_area_um2,77322.2
-xab_tile,die_area_um2,78701.7
+xab_tile,core_area_um2,77220
+xab_tile,die_area_um2,78599
 xab_tile,excepted_endpoints,532
 xab_tile,exceptions,18
-xab_tile,hold_slack_ns,0.010425
+xab_tile,hold_slack_ns,0.017834
 xab_tile,max_delays_ns,13.176
 xab_tile,period_ns,1.176
-xab_tile,power_mw,210.312
-xab_tile,setup_slack_ns,0.067126
+xab_tile,power_mw,210.432
+xab_tile,setup_slack_ns,0.05059
 xab_tile,sustained_cycles_at_8_lanes,516
 xab_tile,synth_cells,16149
 xab_tile,timed_endpoints,39544
-xab_tile,wire_length_um,306855
+xab_tile,wire_length_um,314817

@@ -12,51 +12,54 @@ and an AHB-Lite register file on its own 500 MHz clock.
 
 <img src="doc/figures/xab_tile_final.png" alt="routed tile" height="400">
 
-The slice passes its sign-off; the tile, and so the design, is **not signed
-off** yet. The whole sign-off runs gave SIGNOFF PASS on slice r14 (27 checks)
-and on tile r16 (29 checks, the level check included), but the tile's r16 run
-took its supplies as ideal at its M7 pins. Fed from the chip's feed points, as
-the specification requires, r16 dropped 2.26% on VSS against the tile's 2%.
-Run r17 (commit 205de57) added M7 straps over the north band: its drop is
-1.84% on VSS and 1.53% on VDD, and its ir, lvs, slack, electrical, routing
-and grid checks and the own checks pass, but the whole run (DRC, gate-level
-simulation and the rest) has not been repeated on it. Figures below come from
-slice r14 and tile r16 (`runs/signoff.csv`) unless stated.
+Revision A0 is **signed off**. One `make signoff` from a clean checkout of
+commit 4dc6e5e, with an empty build folder, rebuilt both levels from RTL to
+GDS and gave SIGNOFF PASS on `xab_slice` (28 checks) and on `xab_tile` (29
+checks, the level check and the outline goals included), with the chip's feed
+points as power sources, and every own check passed (record:
+`runs/a0-signoff-of-record.rst`; 55 minutes on 15 cores). The figures below
+come from that run unless stated. The metal-only respin B0 is not signed off
+yet (see Status).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | slice +28.6 ps, tile +67.1 ps (r17 +77.8 ps), flat +31.8 ps | sign-off, `check-flat` |
-| hold, every corner | 8 ps uncertainty | slice +13.4 ps, tile +10.4 ps (r17 +8.7 ps), flat +9.2 ps (r17) | sign-off, `check-flat` |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV | 1.176 ns, 35 ps uncertainty | slice +27.9 ps, tile +50.6 ps, flat +25.2 ps | sign-off `slack`, `check-flat` |
+| hold at FF, both modes | 8 ps uncertainty | slice +18.3 ps, tile +17.8 ps, flat +17.4 ps | sign-off `slack`, `check-flat` |
 | fabric clock | 2.0 ns, asynchronous, scan shift at 10 ns | met in both modes | tile sign-off |
-| port budgets | ingress 600 ps, K/V and drain 470 ps, broadcast 530 ps, AHB-Lite 900 ps | met | tile sign-off (sdc, slack) |
+| port budgets | ingress 600 ps, K/V and drain 470 ps, broadcast 530 ps, AHB-Lite 900 ps | met | tile sign-off (`sdc`, `slack`) |
 | sustained query block, scaled to 8 lanes | at most 640 cycles | 516 | bench `workload` |
 | conflict-free query block | at most 512 cycles | 512 | bench `conflict_free` |
 | adder lanes | 4 to 8 | 8 | bench |
-| slice utilization | 56% | 56.03% | `check-slice` |
-| top channels | at most 10 um | 4.03 um | `check-tile` |
-| SLVT cells | at most 28% | slice 3.9%, tile 0% | `check-slice`, `check-tile` |
-| spare groups | 3% of cell area, every flop within 20 um | slice 3.24% and 13.9 um, tile 3.32% and 16.5 um | own checks |
-| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.59%; tile r17 VSS 1.84%, VDD 1.53% (r16: VSS 2.26%) | sign-off `ir` |
-| scheduler decision slack (respin reserve) | at least 120 ps | 176.5 ps | `check-slice-scheduler` |
-| size | 25,000 cells a slice, 15,000 top | 15,636 a slice, 16,149 top, 78,663 in all (synthesis) | sign-off `size` |
+| slice utilization | 56% | 56.62% | `check-slice` |
+| top channels | at most 10 um | 4.04 um | `check-tile` |
+| SLVT cells | at most 28% | slice 1.95%, tile 0% | `check-slice`, `check-tile` |
+| spare groups | 3% of cell area, every flop within 20 um | slice 3.17% and 13.3 um, tile 3.19% and 13.9 um | `check-slice`, `check-tile` |
+| static IR drop | 3% a rail: 1% slice, 2% top | slice 0.31%, tile 1.79% from the chip's feed points | sign-off `ir` |
+| scheduler decision slack (respin reserve) | at least 120 ps | 160.9 ps | `check-slice-scheduler` |
+| outline | slice 12,121 um2, tile 78,702 um2 at most | slice 35.802 x 338.04 um (12,102 um2), tile 165.402 x 475.2 um (78,599 um2) | sign-off `goals` |
+| size, placed | about 25,000 cells a slice, 15,000 top, 115,000 in all | 20,703 a slice, 41,669 top, 124,481 in all (synthesized: 15,560, 16,149, 78,359) | sign-off `size` |
 | SRAMs | 40 | 40 (32 `fakeram_256x64`, 8 `fakeram_256x128`) | |
 
-Slack and power that involve a bank rest on the kit's typical-only SRAM
-views and are estimates. Eight adder lanes, the largest setting, came nearest
-the planned slice size; the slice is smaller than planned and is not padded.
+Slack, power and IR drop that involve a bank rest on the kit's typical-only
+SRAM views and are estimates. Eight adder lanes, the largest setting, came
+nearest the planned slice size; the slice has fewer logic cells than planned
+and is not padded. Its input queue has nine entries, the bound that a formal
+proof gives (`make proof`).
 
 ## Status
 
 | item | state |
 |---|---|
-| RTL | frozen at commit 3773a03; the specification gives the measured cell counts and the outline (slice die 35.856 x 338.04 um, tile 165.618 x 475.2 um) |
-| slice `xab_slice` | SIGNOFF PASS (r14) |
-| tile `xab_tile` | r16 passed the whole run with ideal supplies; r17 meets the drop under the feed points and passes ir, lvs, slack, electrical, routing, grid; the whole run on r17 is still to be done |
-| own checks | utilization, channels, SLVT, spares, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run: all pass |
+| RTL | frozen at commit 0af53f8 (nine-entry queue); the specification gives the measured cell counts and the outline |
+| A0 `xab_slice` | SIGNOFF PASS in the run of record (commit 4dc6e5e) |
+| A0 `xab_tile` | SIGNOFF PASS in the run of record (commit 4dc6e5e), feed points of the specification |
+| own checks | utilization, channels, SLVT, spares, feed points, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run, queue proof: all pass in the run of record |
+| bench | 10 runs; the directed issue-cycle block and the drain-end check (commit 6f4969c) came after the run of record; the sign-off's mutant check on them gives tile 27 of 30 and 18 of 20, slice 30 of 30 and 18 of 20 (`doc/verification.rst`) |
 | protocol models | both pass (`make model`) |
-| metal-only respin B0 | not started; changes 1 and 2 are specified with the second review's corrections, and the pipeline model checks change 1 |
+| B0 | RTL patches (`eco/rtl`, `make b0-rtl`) and bench patch (`eco/tb`, `make b0-tb`: 13 of 13 runs pass on B0, 9 fail on A0 as they must); the metal-only ECO of the routed databases, its equivalence and sign-off, the GDS XOR and the spare-cell map are not done |
+| hand-off views | `make handoff` builds and reads back every view of both levels for A0 |
 
 ## Building and testing
 
@@ -69,8 +72,10 @@ sign-off: only its SIGNOFF PASS counts.
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: reference model tests, bench, coverage and mutants at both levels, the slice flow through global placement with its checks and equivalence, the tile's early sign-off |
-| `make signoff` | rebuilds both levels from RTL to GDS, runs the sign-off command on the slice and then on the tile, and runs the project's own checks |
+| `make signoff` | rebuilds both levels from RTL to GDS, runs the sign-off command on the slice and then on the tile, and runs the project's own checks and the queue proof; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv` |
+| `make proof` | the formal proof of the slice queue's occupancy bound (about 6 minutes) |
 | `make model` | the two protocol models (needs Debian's `rumur`), outside CI |
+| `make b0-rtl`, `make b0-tb` | the B0 RTL (A0 with the patches of `eco/rtl`) and the B0 bench on it |
 | `make slice-final`, `make tile-final` | the layout of one level; the stages are in `flow/*/xab_*.mk` |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final databases, each read back; see `doc/integration.rst` |
 
