@@ -64,6 +64,12 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 
+# Start the proof from a reset where a register has none of its own and takes its value from one
+# that has, as the respin's pass-over count does
+if [ -n "${EQUIV_RESET:-}" ]; then
+  printf "reset: {%s: 0}\nreset_cycles: 3\n" "$EQUIV_RESET" >> "$work/job.yaml"
+fi
+
 echo "Equivalence: checking $(basename "$netlist") against the RTL"
 cd "$work"
 eqcheck --config job.yaml
