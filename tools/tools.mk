@@ -28,6 +28,9 @@ TILE_FLOW_TOOL = $(FLOW_TOOL) \
 # Equivalence of a layout netlist against the RTL: work folder, netlist, synthesis stages, then the sources
 SLICE_EQUIV = tools/equiv/xab_slice.sh
 
+# Equivalence of the final tile against its RTL, with the slices as boxes
+TILE_EQUIV = tools/equiv/xab_tile.sh
+
 # Equivalence of the respin's slice, which starts the proof from a reset
 SLICE_B0_EQUIV = tools/equiv/xab_slice_b0.sh
 
