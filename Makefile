@@ -17,6 +17,7 @@ include flow/xab_tile/xab_tile.mk
 include scripts/checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/eco_layout.mk
 
 # Reference model tests
 model-test:

@@ -39,10 +39,12 @@
       "build/b0/rtl/xab_tile_regs.sv",
       "build/b0/rtl/xab_tile_bridge.sv",
       "build/b0/rtl/xab_tile.sv",
-      "tb/xab_tb_arith.sv",
-      "tb/xab_tile_tb.sv"
+      "build/b0/tb/xab_tb_arith.sv",
+      "build/b0/tb/xab_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/b0/tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -58,7 +60,9 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=pass_over",
+      "+test=pad_drop"
     ]
   },
   "macros": [

@@ -908,11 +908,18 @@ inverter, an AOI21, an OAI21, an XOR2 and a buffer, about 1.41 um2, with every
 input tied. Spare groups make up 3% of the cell area of each slice and of the
 top, 67 groups a slice and 121 at the top, and every flop stands within
 20 um of one, measured between cell centres. They are placed after global
-placement. Two groups stand beside each slice's
-scheduler for change 1, and four beside the ingress band's west end and the
-register file for change 2. The spare flops' clock pins are tied in A0. In B0
-a used spare flop joins the nearest clock leaf net and scan chain of its
-domain.
+placement, two of them at the centre of each slice's scheduler and two at
+the top's west end by the register file. The spare flops sit on the core
+clock tree in A0, with their data inputs tied. In B0 a used spare flop stays
+on, or moves to, the nearest clock leaf net of its domain and joins the
+nearest scan chain of that domain.
+
+Change 1 takes 13 gates and four flops from the three groups nearest the
+window's decision gates, because it needs three AND2 and three inverters and
+a group holds one of each. The groups at the scheduler's centre stand about
+18 um north of those gates, where the bank command registers pull the
+centre. Change 2 takes 26 gates and eight flops from four groups by the
+register file.
 
 The scheduler decision paths, from the window tags, the in-flight table and the
 busy state to the bank command registers, close with at least 120 ps of slack

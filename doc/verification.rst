@@ -508,17 +508,18 @@ netlist structure.
 Revision B0
 -----------
 
-The B0 testbench is the A0 testbench with three more runs. It is kept as a
+The B0 testbench is the A0 testbench with two more runs. It is kept as a
 patch, ``eco/tb/b0_bench.patch``, which creates ``tb/xab_tb_b0.sv`` and adds
 four hooks to ``tb/xab_tile_tb.sv``: the include of that file, the names of the
-three runs, the PAD_DROP check in every STATUS read and the B0 figure of the
+B0 runs, the PAD_DROP check in every STATUS read and the B0 figure of the
 worst-wait trace. ``make b0-tb`` copies ``tb/`` to ``build/b0/tb``, applies the
-patch and runs the ten A0 runs and the three B0 runs with
+patch and runs the ten A0 runs and the two B0 runs with
 ``tools/sim/run_bench.sh`` on the RTL that ``make b0-rtl`` puts in
 ``build/b0/rtl``. The bench includes its B0 file from its own folder, so a
 sign-off configuration of B0 must list ``build/b0/tb`` as an include folder
-and add ``+test=pass_over``, ``+test=three_passes`` and ``+test=pad_drop`` to
-the bench's runs.
+and add ``+test=pass_over`` and ``+test=pad_drop`` to the bench's runs. The
+sign-off takes at most twelve runs, so ``pass_over`` also runs the
+``three_passes`` traces, which stay callable alone as ``+test=three_passes``.
 
 Two checks of the A0 runs change, because B0 changes what they see:
 

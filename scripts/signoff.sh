@@ -8,6 +8,8 @@ cores=${SIGNOFF_CORES:-8}
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
+elif [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  record=(--release)
 fi
 passed=0
 failed=0
@@ -33,9 +35,21 @@ step() {
 step build-slice make -s slice-final slice-views
 step build-tile make -s tile-final
 
-# Sign off each level, the slice first, one whole run at a time
+# Make the respin B0 of each level from the routed A0, with its layout checks and XOR below M1
+step build-b0-slice make -s slice-b0 slice-b0-views slice-b0-synth slice-b0-checks
+step build-b0-tile make -s tile-b0 tile-b0-synth tile-b0-checks
+step b0-bench make -s b0-tb
+
+# Prove each routed netlist equal to its RTL
+step equiv-a0 make -s slice-equiv tile-equiv
+step equiv-b0-slice make -s slice-b0-equiv
+step equiv-b0-tile make -s tile-b0-equiv
+
+# Sign off each level and revision, one whole run at a time
 step signoff-slice signoff run signoff/xab_slice.toml -j "$cores" "${record[@]}"
 step signoff-tile signoff run signoff/xab_tile.toml -j "$cores" "${record[@]}"
+step signoff-slice-b0 signoff run signoff/xab_slice-b0.toml -j "$cores" "${record[@]}"
+step signoff-tile-b0 signoff run signoff/xab_tile-b0.toml -j "$cores" "${record[@]}"
 
 # Own checks of what the sign-off command does not measure
 step own-checks make -s -k checks

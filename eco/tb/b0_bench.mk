@@ -2,7 +2,7 @@
 
 B0_BUILD ?= $(CURDIR)/build/b0
 B0_TESTS ?= workload conflict_free padding backpressure fp_special order ahb reset_core reset_fabric reset_both \
-	pass_over three_passes pad_drop
+	pass_over pad_drop
 
 .PHONY: b0-tb
 

@@ -1,7 +1,7 @@
 diff -ruN a/tb/xab_tb_b0.sv b/tb/xab_tb_b0.sv
 --- a/tb/xab_tb_b0.sv
 +++ b/tb/xab_tb_b0.sv
-@@ -0,0 +1,569 @@
+@@ -0,0 +1,571 @@
 +// Testbench runs of revision B0
 +
 +  // Change 1: traces at the end of a final block
@@ -166,14 +166,6 @@ diff -ruN a/tb/xab_tb_b0.sv b/tb/xab_tb_b0.sv
 +                     latency - reference));
 +  endtask
 +
-+  task automatic test_pass_over();
-+    bc_ready_percent = 100;
-+    drain_ready_percent = 100;
-+    trace_run(TRACE_MODEL, 64);
-+    trace_run(TRACE_TAG, 64);
-+    trace_run(TRACE_BUSY, 64);
-+  endtask
-+
 +  // ENC_ROWS 61 + q sends row block 15 to slices 0 to q only
 +  int slice_runs = 4;
 +
@@ -182,6 +174,16 @@ diff -ruN a/tb/xab_tb_b0.sv b/tb/xab_tb_b0.sv
 +    drain_ready_percent = 100;
 +    for (int q = 0; q < slice_runs; q++)
 +      trace_run(TRACE_THREE, 61 + q);
++  endtask
++
++  // Run the held traces, then the beats passed exactly three times, in one run
++  task automatic test_pass_over();
++    bc_ready_percent = 100;
++    drain_ready_percent = 100;
++    trace_run(TRACE_MODEL, 64);
++    trace_run(TRACE_TAG, 64);
++    trace_run(TRACE_BUSY, 64);
++    test_three_passes();
 +  endtask
 +
 +  // Change 2: PAD_DROP against the drops taken at the port

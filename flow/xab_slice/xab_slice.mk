@@ -30,7 +30,7 @@ slice_timing = LAYOUT_DB=$(SLICE_RESULTS)/$(1).odb SLICE_SDC=$(SLICE_SDC) SCHEDU
 	$(LAYOUT_SCRIPT) flow/xab_slice/report_timing.tcl > $(SLICE_REPORTS)/$(1)_timing_$(2).log \
 	&& grep -E "^(wns|tns|worst slack)|Scheduler" $(SLICE_REPORTS)/$(1)_timing_$(2).log
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture ci-slice
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views slice-picture ci-slice slice-equiv
 
 slice-synth: $(SLICE_NETLIST)
 
@@ -86,6 +86,10 @@ ci-slice: slice-place
 	$(SLICE_EQUIV) $(SLICE_BUILD)/equiv $(SLICE_RESULTS)/3_place.v $(SLICE_BUILD)/synth/stages $(SLICE_RTL)
 	$(SIGNOFF) run signoff/xab_slice.toml -j 4 --early $(SLICE_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(SLICE_RESULTS)/3_place.def
+
+# Equivalence of the final slice netlist against the RTL
+slice-equiv:
+	$(SLICE_EQUIV) $(SLICE_BUILD)/equiv_final $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/synth/stages $(SLICE_RTL)
 
 # Abstract views for the tile, one corner a session, from the final layout with its tree
 SLICE_VIEW_STAGE ?= 6_final

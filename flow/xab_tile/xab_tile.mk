@@ -26,7 +26,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 tile_def = LAYOUT_DB=$(TILE_RESULTS)/$(1).odb LAYOUT_DEF=$(TILE_RESULTS)/$(1).def \
 	$(LAYOUT_SCRIPT) flow/common/write_def.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-picture ci-tile
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-picture ci-tile tile-equiv
 
 tile-synth: $(TILE_NETLIST)
 
@@ -76,3 +76,7 @@ TILE_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(SLICE
 # Constraints of the tile against its limits, on the synthesized netlist
 ci-tile: $(TILE_NETLIST)
 	$(SIGNOFF) run signoff/xab_tile.toml --early $(TILE_NETLIST)
+
+# Equivalence of the final tile netlist against the RTL, with the slices as boxes
+tile-equiv:
+	$(TILE_EQUIV) $(TILE_BUILD)/equiv_final $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/synth/stages $(TILE_RTL)
