@@ -111,3 +111,9 @@ handoff-faults:
 		$(call check_timing,$(HANDOFF_FLOW)/check_parasitics.tcl,$(HANDOFF_FAULTS)/spef_run.log,\
 		$(call handoff_env,xab_slice,$(HANDOFF_SLICE_DB),fakeram_256x64,) HANDOFF_CORNER=slow \
 		HANDOFF_CHECK_SPEF=$(HANDOFF_FAULTS)/short.spef)
+
+# The same views of the respin B0, from its ECO results
+.PHONY: handoff-b0
+handoff-b0:
+	$(MAKE) --no-print-directory handoff HANDOFF_REV=B0 \
+		HANDOFF_SLICE_DB=$(B0_SLICE_RESULTS) HANDOFF_TILE_DB=$(B0_TILE_RESULTS)

@@ -14,6 +14,21 @@ xab_slice,setup_slack_ns,0.027875
 xab_slice,synth_cells,15560
 xab_slice,timed_endpoints,21374
 xab_slice,wire_length_um,198842
+xab_slice-b0,bench_adder_lanes,8
+xab_slice-b0,bench_conflict_free_block_cycles,512
+xab_slice-b0,bench_sustained_block_cycles,517
+xab_slice-b0,cell_area_um2,3411.92
+xab_slice-b0,core_area_um2,5968.24
+xab_slice-b0,die_area_um2,12102.5
+xab_slice-b0,excepted_endpoints,0
+xab_slice-b0,exceptions,5
+xab_slice-b0,hold_slack_ns,0.018338
+xab_slice-b0,period_ns,1.176
+xab_slice-b0,power_mw,39.4733
+xab_slice-b0,setup_slack_ns,0.027875
+xab_slice-b0,synth_cells,15640
+xab_slice-b0,timed_endpoints,21390
+xab_slice-b0,wire_length_um,199044
 xab_tile,bench_adder_lanes,8
 xab_tile,bench_conflict_free_block_cycles,512
 xab_tile,bench_sustained_block_cycles,516

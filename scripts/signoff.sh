@@ -40,11 +40,6 @@ step build-b0-slice make -s slice-b0 slice-b0-views slice-b0-synth slice-b0-chec
 step build-b0-tile make -s tile-b0 tile-b0-synth tile-b0-checks
 step b0-bench make -s b0-tb
 
-# Prove each routed netlist equal to its RTL
-step equiv-a0 make -s slice-equiv tile-equiv
-step equiv-b0-slice make -s slice-b0-equiv
-step equiv-b0-tile make -s tile-b0-equiv
-
 # Sign off each level and revision, one whole run at a time
 step signoff-slice signoff run signoff/xab_slice.toml -j "$cores" "${record[@]}"
 step signoff-tile signoff run signoff/xab_tile.toml -j "$cores" "${record[@]}"
@@ -55,6 +50,11 @@ step signoff-tile-b0 signoff run signoff/xab_tile-b0.toml -j "$cores" "${record[
 step own-checks make -s -k checks
 step four-state bash tools/sim/xcheck.sh
 step queue-proof make -s proof
+
+# Prove each routed netlist equal to its RTL
+step equiv-a0 make -s slice-equiv tile-equiv
+step equiv-b0-slice make -s slice-b0-equiv
+step equiv-b0-tile make -s tile-b0-equiv
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

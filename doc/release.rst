@@ -1,0 +1,53 @@
+Release 1.0
+===========
+
+Release 1.0 of the tile ships two revisions. A0 is the signed-off design,
+built from RTL to GDS by ``make signoff``. B0 is a metal-only respin of the
+routed A0 databases that adds the pass-over count of the slice scheduler and
+the PAD_DROP status bit. Both revisions have the same outline, pins, cells
+and placement, and every layer below M1 is the same.
+
+Revisions
+---------
+
+==========  ==============================================================
+revision    contents
+==========  ==============================================================
+A0          the tile of the *Specification of the tile*, RTL frozen at commit
+            0af53f8 (nine-entry slice queue)
+B0          A0 with change 1 (slice, ``eco/rtl/change1_sched.patch``): younger
+            beats wait once the oldest waiting beat has been passed over
+            three times; and change 2 (top, ``eco/rtl/change2_pad_drop.patch``):
+            sticky STATUS bit 10, PAD_DROP, set when ingress drops a padded
+            row and cleared by writing 1
+==========  ==============================================================
+
+Change 1 awaits the customer's long-encoder workload review and change 2 the
+customer's driver team. Software that never reads STATUS bit 10 sees no
+difference between the revisions except that B0 can issue the fourth and
+later younger beats a few cycles later than A0 while an old beat waits. No
+drained sum changes.
+
+Sign-off
+--------
+
+=========  ==========  ==================================  =================
+revision   level       sign-off run                        result
+=========  ==========  ==================================  =================
+A0         xab_slice   run of record, commit 4dc6e5e       SIGNOFF PASS, 28
+A0         xab_tile    run of record, commit 4dc6e5e       SIGNOFF PASS, 29
+B0         xab_slice   not yet run whole                   open
+B0         xab_tile    not yet run whole                   open
+=========  ==========  ==================================  =================
+
+The A0 run is recorded in ``runs/a0-signoff-of-record.rst``.
+
+Known limits
+------------
+
+- Slack, power and IR drop that involve an SRAM rest on the kit's
+  typical-only SRAM views and are estimates.
+- The GDS holds the SRAMs as empty cells of the kit's abstract names; the
+  chip's merge must supply their layouts.
+- The hand-off Liberty of the tile keeps arcs to ``scan_out``, because the
+  timing model leaves out the functional mode's false path to those ports.
