@@ -35,7 +35,9 @@ build_gates {
 } $place
 
 # Bring the toggle into the fabric, set the sticky bit on each edge and clear it by writing 1
-# An OAI21 with its B input high serves as a NOR2, so that the change fits four groups.
+# An OAI21 with its B input high serves as a NOR2, so that the change fits four groups. The
+# data bit that A0 left unread reaches the clear through a spare buffer, as every input port
+# meets a buffer first.
 move_loads $eco_net(status10_d) pad_status10_next
 build_gates {
   one            INV   {Y pad_one}
@@ -43,7 +45,8 @@ build_gates {
   sync2_d        OAI21 {A1 rst_fabric A2 pad_sync1_n B pad_one Y pad_sync2_next}
   seen_d         OAI21 {A1 rst_fabric A2 pad_sync2_n B pad_one Y pad_seen_next}
   event          XOR2  {A pad_sync2_n B pad_seen_n Y pad_event}
-  clear_n        NAND2 {A status_write B hwdata10 Y pad_clear_n}
+  hwdata10_buf   BUF   {A hwdata10 Y pad_hwdata10}
+  clear_n        NAND2 {A status_write B pad_hwdata10 Y pad_clear_n}
   sticky_inv     INV   {A pad_sticky_n Y pad_sticky}
   sticky_none    AOI21 {A1 pad_sticky A2 pad_clear_n B pad_event Y pad_sticky_none}
   sticky_d       OAI21 {A1 rst_fabric A2 pad_sticky_none B pad_one Y pad_sticky_next}
