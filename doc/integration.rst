@@ -91,21 +91,22 @@ To rebuild the views, run ``make handoff`` in the repository. It takes the
 final databases of both levels from ``HANDOFF_SLICE_DB`` and
 ``HANDOFF_TILE_DB`` (by default the results folders of the last layout runs),
 writes to ``HANDOFF_ROOT`` (``build/handoff``) under ``HANDOFF_REV`` (``A0``),
-and logs each session under ``logs/``. ``make handoff-faults`` feeds each
+and logs each session under ``logs/``. ``make handoff-b0`` does the same for
+B0 from the respin's results. ``make handoff-faults`` feeds each
 read-back check a bad input (constraints that source the sign-off command's
 procedures, a fast model with the slow delays, an abstract that lacks a pin,
 a SPEF that lacks most nets) and passes only if each check fails.
 
 The views of record:
 
-========  ==============  =====================  ========  ========
+========  ==============  =====================  ========  =================================
 revision  level           database               commit    run
-========  ==============  =====================  ========  ========
-A0        ``xab_slice``   final slice layout
-A0        ``xab_tile``    final tile layout
-B0        ``xab_slice``   slice ECO
-B0        ``xab_tile``    tile ECO
-========  ==============  =====================  ========  ========
+========  ==============  =====================  ========  =================================
+A0        ``xab_slice``   final slice layout     4dc6e5e   sign-off of record, ``make handoff``
+A0        ``xab_tile``    final tile layout      4dc6e5e   sign-off of record, ``make handoff``
+B0        ``xab_slice``   slice ECO              5abc7bf   respin r2, ``make handoff-b0``
+B0        ``xab_tile``    tile ECO               5abc7bf   respin r2, ``make handoff-b0``
+========  ==============  =====================  ========  =================================
 
 Placement
 ---------

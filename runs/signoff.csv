@@ -47,3 +47,21 @@ xab_tile,sustained_cycles_at_8_lanes,516
 xab_tile,synth_cells,16149
 xab_tile,timed_endpoints,39544
 xab_tile,wire_length_um,314817
+xab_tile-b0,bench_adder_lanes,8
+xab_tile-b0,bench_conflict_free_block_cycles,512
+xab_tile-b0,bench_sustained_block_cycles,517
+xab_tile-b0,cell_area_um2,5755
+xab_tile-b0,conflict_free_cycles_at_8_lanes,512
+xab_tile-b0,core_area_um2,77220
+xab_tile-b0,die_area_um2,78599
+xab_tile-b0,excepted_endpoints,540
+xab_tile-b0,exceptions,18
+xab_tile-b0,hold_slack_ns,0.017304
+xab_tile-b0,max_delays_ns,13.176
+xab_tile-b0,period_ns,1.176
+xab_tile-b0,power_mw,210.483
+xab_tile-b0,setup_slack_ns,0.047122
+xab_tile-b0,sustained_cycles_at_8_lanes,517
+xab_tile-b0,synth_cells,16086
+xab_tile-b0,timed_endpoints,39576
+xab_tile-b0,wire_length_um,315528
