@@ -31,16 +31,41 @@ drained sum changes.
 Sign-off
 --------
 
-=========  ==========  ==================================  =================
-revision   level       sign-off run                        result
-=========  ==========  ==================================  =================
-A0         xab_slice   run of record, commit 4dc6e5e       SIGNOFF PASS, 28
-A0         xab_tile    run of record, commit 4dc6e5e       SIGNOFF PASS, 29
-B0         xab_slice   not yet run whole                   open
-B0         xab_tile    not yet run whole                   open
-=========  ==========  ==================================  =================
+=========  ==========  =====================================  =======================
+revision   level       sign-off run                           result
+=========  ==========  =====================================  =======================
+A0         xab_slice   run of record, commit 4dc6e5e          SIGNOFF PASS, 28 checks
+A0         xab_tile    run of record, commit 4dc6e5e          SIGNOFF PASS, 29 checks
+B0         xab_slice   ``make signoff``, commit b148432       SIGNOFF PASS, 29 checks
+B0         xab_tile    ``make signoff``, commit b148432       SIGNOFF FAIL, electrical
+B0         xab_tile    whole run after the port buffer fix    see the README
+=========  ==========  =====================================  =======================
 
-The A0 run is recorded in ``runs/a0-signoff-of-record.rst``.
+The A0 run is recorded in ``runs/a0-signoff-of-record.rst`` and the run of
+both revisions in ``runs/release-r2-signoff.rst``. ``signoff run --release``
+was not run on any configuration, so the release is not declared.
+
+ECO scripts and results
+-----------------------
+
+=====================  ===========================  ===========================
+item                   slice                        tile
+=====================  ===========================  ===========================
+ECO script             ``eco/xab_slice_b0.tcl``     ``eco/xab_tile_b0.tcl``
+spare cells used       13 gates, 4 flops            26 gates, 8 flops, 1 buffer
+spare-cell map         ``runs/b0-slice-spares.csv`` ``runs/b0-tile-spares.csv``
+cells added, removed,  0                            0
+moved or resized
+GDS XOR below M1       empty on 16 layers           empty on 16 layers
+equivalence (eqcheck)  EQUIVALENT                   no answer, open
+=====================  ===========================  ===========================
+
+The XOR (``eco/gds_xor.py``) compares every drawn layer below M1 and was seen
+to fail on a copy with one spare buffer moved by one site (54 differing
+shapes on 14 layers). The equivalence excerpts are in
+``tools/logs/equivalence_a0_b0.txt``. For the B0 tile, the sign-off's
+``equiv`` check against the synthesized patched RTL and its ``rtl`` check
+pass, but the team's own proof is still open.
 
 Known limits
 ------------
@@ -49,5 +74,7 @@ Known limits
   typical-only SRAM views and are estimates.
 - The GDS holds the SRAMs as empty cells of the kit's abstract names; the
   chip's merge must supply their layouts.
+- The B0 tile's equivalence proof by the team's checker ends without an
+  answer.
 - The hand-off Liberty of the tile keeps arcs to ``scan_out``, because the
   timing model leaves out the functional mode's false path to those ports.
