@@ -38,7 +38,7 @@ A0         xab_slice   run of record, commit 4dc6e5e          SIGNOFF PASS, 28 c
 A0         xab_tile    run of record, commit 4dc6e5e          SIGNOFF PASS, 29 checks
 B0         xab_slice   ``make signoff``, commit b148432       SIGNOFF PASS, 29 checks
 B0         xab_tile    ``make signoff``, commit b148432       SIGNOFF FAIL, electrical
-B0         xab_tile    whole run after the port buffer fix    see the README
+B0         xab_tile    working tree of c13adb6, fixed buffer  SIGNOFF PASS, 30 checks
 =========  ==========  =====================================  =======================
 
 The A0 run is recorded in ``runs/a0-signoff-of-record.rst`` and the run of

@@ -47,7 +47,9 @@ script now takes the spare buffer of the nearest group (``spare_77_buf``)
 between the port and the clear. The B0 tile was made again in the working
 tree from the same A0 and passed its layout checks (every cell kept, XOR
 empty below M1, logic check, timing of the respin paths, scan shift); its
-whole sign-off was repeated on that layout (record in the README).
+whole sign-off was repeated on that layout, in the working tree of commit
+c13adb6, and gave ``SIGNOFF PASS xab_tile-b0: 30 passed`` (setup +47.5 ps,
+hold +17.3 ps); its figures replace the failed run's in ``runs/signoff.csv``.
 
 The equivalence proof of the B0 tile ended without an answer, as before::
 

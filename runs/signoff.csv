@@ -56,12 +56,12 @@ xab_tile-b0,core_area_um2,77220
 xab_tile-b0,die_area_um2,78599
 xab_tile-b0,excepted_endpoints,540
 xab_tile-b0,exceptions,18
-xab_tile-b0,hold_slack_ns,0.017304
+xab_tile-b0,hold_slack_ns,0.017349
 xab_tile-b0,max_delays_ns,13.176
 xab_tile-b0,period_ns,1.176
 xab_tile-b0,power_mw,210.483
-xab_tile-b0,setup_slack_ns,0.047122
+xab_tile-b0,setup_slack_ns,0.047534
 xab_tile-b0,sustained_cycles_at_8_lanes,517
 xab_tile-b0,synth_cells,16086
 xab_tile-b0,timed_endpoints,39576
-xab_tile-b0,wire_length_um,315528
+xab_tile-b0,wire_length_um,315535
