@@ -1,13 +1,14 @@
 #!/bin/sh
 # Tile equivalence of the respin, with the slices as boxes
-# Usage: xab_tile_b0.sh WORK NETLIST STAGES SOURCES...
+# Usage: xab_tile_b0.sh WORK NETLIST STAGES A0_STAGES SOURCES...
 set -e
 
 # The checker refuses paths through links, so work in the real folder
 work=$(realpath -m "$1")
 netlist=$(realpath "$2")
 stages=$(realpath "$3")
-shift 3
+a0_stages=$(realpath "$4")
+shift 4
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 rm -rf "$work"
@@ -43,8 +44,11 @@ text = re.sub(r"^(\s*)output(\s+\[23:0\])?\s+scan_out;", r"\1wire\2 scan_out;", 
 open(sys.argv[2], "w").write(text)
 PY
 cp -r "$stages" "$work/in/stages"
+cp -r "$a0_stages" "$work/in/stages_a0"
 
-# Two clocks, so the control rule is off and the crossings are left to the sign-off
+# Two clocks, so the control rule is off and the crossings are left to the sign-off.
+# The netlist is the routed A0 with the spares wired, so the A0 synthesis stages guide the
+# unchanged logic and the B0 stages the change; with the B0 stages alone no relation is found.
 lib_list=$(for file in $libs; do printf "'%s', " "$file"; done | sed 's/, $//')
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -59,7 +63,7 @@ coarse_cells: true
 clock: ['clk_core', 'clk_fabric']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: ['in/stages', 'in/stages_a0']
 threads: 4
 budget_wall_s: 900
 report_json: 'report.json'
@@ -68,4 +72,11 @@ JOB
 
 echo "Equivalence: checking $(basename "$netlist") against the RTL"
 cd "$work"
-eqcheck --config job.yaml
+status=0
+eqcheck --config job.yaml || status=$?
+case $status in
+  0) echo "Equivalence: equal" ;;
+  1) echo "Equivalence: not equal" ;;
+  *) echo "Equivalence: no answer (exit $status)" ;;
+esac
+exit $status
