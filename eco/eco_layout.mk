@@ -8,6 +8,9 @@ B0_RTL_DIR ?= $(B0_BUILD)/rtl
 SLICE_A0_RESULTS ?= $(CURDIR)/build/xab_slice/results/asap7/xab_slice/base
 TILE_A0_RESULTS ?= $(CURDIR)/build/xab_tile/results/asap7/xab_tile/base
 
+# Synthesis stages of the A0 tile, which name the unchanged logic of the routed netlist
+TILE_A0_STAGES ?= $(CURDIR)/build/xab_tile/synth/stages
+
 B0_SLICE_WORK := $(B0_BUILD)/xab_slice
 B0_SLICE_RESULTS := $(B0_SLICE_WORK)/results/asap7/xab_slice/base
 B0_SLICE_VIEWS := $(B0_SLICE_WORK)/views
@@ -29,7 +32,7 @@ B0_TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_VIEWS=$(B0_SLICE_VIEWS) SLICE_GDS=$(B0_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
 
 .PHONY: slice-b0 slice-b0-synth slice-b0-views slice-b0-checks slice-b0-equiv tile-b0 tile-b0-synth \
-	tile-b0-equiv tile-b0-checks
+	tile-b0-equiv tile-b0-equiv-fault tile-b0-checks
 
 # A level's respin: level, A0 results, B0 work folder, flow call. Copy A0's final files, find the
 # nets that the change joins, make the change and route it, then run the flow's final report and
@@ -127,7 +130,17 @@ tile-b0-synth: b0-rtl
 
 tile-b0-equiv:
 	$(TILE_B0_EQUIV) $(B0_TILE_WORK)/equiv $(B0_TILE_WORK)/final/xab_tile.v $(B0_TILE_WORK)/synth/stages \
+		$(TILE_A0_STAGES) \
 		$(B0_TILE_RTL)
+
+# The tile check on a netlist whose event gate of change 2 is inverted
+tile-b0-equiv-fault:
+	mkdir -p $(B0_TILE_WORK)/fault
+	$(PYTHON) tests/faults/swap_gate.py $(B0_TILE_WORK)/final/xab_tile.v $(B0_TILE_WORK)/fault/xab_tile.v \
+		spare_1_xor XNOR2x1_ASAP7_75t_R
+	tests/faults/expect_failure.sh $(B0_TILE_WORK)/fault/equiv.log "Equivalence: not equal" \
+		$(TILE_B0_EQUIV) $(B0_TILE_WORK)/fault/equiv $(B0_TILE_WORK)/fault/xab_tile.v \
+		$(B0_TILE_WORK)/synth/stages $(TILE_A0_STAGES) $(B0_TILE_RTL)
 
 tile-b0-checks:
 	$(call b0_layout_checks,xab_tile,$(B0_TILE_WORK),change 2,$(TILE_XOR_ARGS))

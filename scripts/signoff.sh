@@ -55,6 +55,7 @@ step queue-proof make -s proof
 step equiv-a0 make -s slice-equiv tile-equiv
 step equiv-b0-slice make -s slice-b0-equiv
 step equiv-b0-tile make -s tile-b0-equiv
+step equiv-b0-tile-fault make -s tile-b0-equiv-fault
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"
