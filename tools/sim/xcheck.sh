@@ -7,10 +7,11 @@ build=${XCHECK_BUILD:-$root/build/xcheck}
 period=${PERIOD_NS:-1.176}
 seed=${XCHECK_SEED:-7}
 rtl=${XCHECK_RTL:-"$root/rtl/xab_pkg.sv $(ls "$root"/rtl/*.sv | grep -v '/xab_pkg.sv$' | tr '\n' ' ')"}
+tb=${XCHECK_TB:-$root/tb}
 
 mkdir -p "$build"
-for file in $rtl "$root/tb/xab_tb_arith.sv" "$root/tb/models/fakeram_256x64.sv" \
-            "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tb/xab_tile_tb.sv"; do
+for file in $rtl "$tb/xab_tb_arith.sv" "$tb/models/fakeram_256x64.sv" \
+            "$tb/models/fakeram_256x128.sv" "$tb/models/ICGx1_ASAP7_75t_R.sv" "$tb/xab_tile_tb.sv"; do
   echo "$file"
 done > "$build/files.f"
 
