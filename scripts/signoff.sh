@@ -49,6 +49,7 @@ step signoff-tile-b0 signoff run signoff/xab_tile-b0.toml -j "$cores" "${record[
 # Own checks of what the sign-off command does not measure
 step own-checks make -s -k checks
 step four-state bash tools/sim/xcheck.sh
+step four-state-b0 make -s b0-four-state
 step queue-proof make -s proof
 
 # Prove each routed netlist equal to its RTL
