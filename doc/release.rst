@@ -31,19 +31,27 @@ drained sum changes.
 Sign-off
 --------
 
+Release 1.0 is commit e8362b6. One ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of that commit rebuilt both revisions of both levels and ran
+``signoff run --release`` on each configuration.
+
 =========  ==========  =====================================  =======================
 revision   level       sign-off run                           result
 =========  ==========  =====================================  =======================
 A0         xab_slice   run of record, commit 4dc6e5e          SIGNOFF PASS, 28 checks
 A0         xab_tile    run of record, commit 4dc6e5e          SIGNOFF PASS, 29 checks
-B0         xab_slice   ``make signoff``, commit b148432       SIGNOFF PASS, 29 checks
-B0         xab_tile    ``make signoff``, commit b148432       SIGNOFF FAIL, electrical
-B0         xab_tile    working tree of c13adb6, fixed buffer  SIGNOFF PASS, 30 checks
+A0         xab_slice   release run, commit e8362b6            SIGNOFF PASS, 29 checks
+A0         xab_tile    release run, commit e8362b6            SIGNOFF PASS, 30 checks
+B0         xab_slice   release run, commit e8362b6            SIGNOFF PASS, 30 checks
+B0         xab_tile    release run, commit e8362b6            SIGNOFF PASS, 31 checks
 =========  ==========  =====================================  =======================
 
-The A0 run is recorded in ``runs/a0-signoff-of-record.rst`` and the run of
-both revisions in ``runs/release-r2-signoff.rst``. ``signoff run --release``
-was not run on any configuration, so the release is not declared.
+The release runs count one check more than the runs of record, ``record``,
+which holds every figure to ``runs/signoff.csv``. The A0 runs are recorded in
+``runs/a0-signoff-of-record.rst`` and the release run in
+``runs/release-r3-signoff.rst``. The earlier run of both revisions at commit
+b148432 (``runs/release-r2-signoff.rst``) failed the B0 tile on a port
+buffer, which the tile's ECO script now places. ``signoff/pending`` is empty.
 
 ECO scripts and results
 -----------------------
@@ -57,15 +65,16 @@ spare-cell map         ``runs/b0-slice-spares.csv`` ``runs/b0-tile-spares.csv``
 cells added, removed,  0                            0
 moved or resized
 GDS XOR below M1       empty on 16 layers           empty on 16 layers
-equivalence (eqcheck)  EQUIVALENT                   no answer, open
+equivalence to RTL     equal                        equal
 =====================  ===========================  ===========================
 
 The XOR (``eco/gds_xor.py``) compares every drawn layer below M1 and was seen
 to fail on a copy with one spare buffer moved by one site (54 differing
-shapes on 14 layers). The equivalence excerpts are in
-``tools/logs/equivalence_a0_b0.txt``. For the B0 tile, the sign-off's
-``equiv`` check against the synthesized patched RTL and its ``rtl`` check
-pass, but the team's own proof is still open.
+shapes on 14 layers). The equivalence proofs of the release run are excerpted
+in ``tools/logs/equivalence_a0_b0.txt``. The tile's proof takes the synthesis
+stages of both revisions as hints, because the routed B0 tile keeps A0's
+names outside the spares, and it reports a difference on a copy with one
+gate of change 2 inverted (``make tile-b0-equiv-fault``).
 
 Known limits
 ------------
@@ -74,7 +83,7 @@ Known limits
   typical-only SRAM views and are estimates.
 - The GDS holds the SRAMs as empty cells of the kit's abstract names; the
   chip's merge must supply their layouts.
-- The B0 tile's equivalence proof by the team's checker ends without an
-  answer.
+- Mutants that survive the bench on either revision are listed with their
+  reasons in the verification plan.
 - The hand-off Liberty of the tile keeps arcs to ``scan_out``, because the
   timing model leaves out the functional mode's false path to those ports.

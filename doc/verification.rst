@@ -717,6 +717,7 @@ takes it, so which younger beat passed in which cycle is inferred from the
 issue rule, not seen. The 40 ns bound of PAD_DROP is the bench's and not the
 specification's. No drop is placed in a known cycle just before a core reset,
 so the bench does not check that a drop still on its way is carried through
-that reset. The four-state run, the scan shift, the mutants and the coverage
-have not been run on B0. The equivalence and timing of S4 and the crossing
-check of S5 belong to the sign-off of B0.
+that reset. The four-state run, the random-start reset runs, the scan shift, the
+mutants and the coverage run on B0 as on A0 (``make signoff``). The
+equivalence and timing of S4 and the crossing check of S5 belong to the
+sign-off of B0.

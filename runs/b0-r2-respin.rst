@@ -29,7 +29,7 @@ scan shift                             4 chains pass           24 chains pass
 respin paths, setup at SS              +85.1 ps or more        +274.1 ps or more
 respin paths, hold at FF               +24.2 ps or more        +18.1 ps or more
 new clock sinks, slew at SS / FF       45 to 46 / 24 to 25 ps  34 to 38 / 19 to 22 ps
-eqcheck against the patched RTL        EQUIVALENT              no answer, open
+proof against the patched RTL          EQUIVALENT              no answer
 =====================================  ======================  ======================
 
 The respin paths are those through the used spare gates and flops, in both
@@ -45,3 +45,6 @@ changed register inputs by the layout script's random check. This stays open.
 
 Not run in this record: the whole sign-off of both B0 levels, which follows
 in its own runs.
+
+The tile's proof passed later, with the synthesis stages of both revisions
+as hints (``runs/release-r3-signoff.rst``).

@@ -12,25 +12,18 @@ and an AHB-Lite register file on its own 500 MHz clock.
 
 <img src="doc/figures/xab_tile_final.png" alt="routed tile" height="400">
 
-Revision A0 is **signed off**. One `make signoff` from a clean checkout of
-commit 4dc6e5e, with an empty build folder, rebuilt both levels from RTL to
-GDS and gave SIGNOFF PASS on `xab_slice` (28 checks) and on `xab_tile` (29
-checks, the level check and the outline goals included), with the chip's feed
-points as power sources, and every own check passed (record:
-`runs/a0-signoff-of-record.rst`; 55 minutes on 15 cores). The figures below
-come from that run unless stated. A second clean-checkout run at commit
-b148432, which also builds and signs off the metal-only respin B0, gave the
-same A0 figures (`runs/release-r2-signoff.rst`).
-
-B0 is **not fully signed off**. Its slice passed the whole sign-off (29
-checks, frozen included) and its equivalence proof. Its tile failed one
-port-buffer item in that run; the ECO script now mends it (commit 6a407c1),
-and a whole sign-off of the mended B0 tile in the working tree of commit
-c13adb6, on the same A0, gave SIGNOFF PASS (30 checks; setup +47.5 ps, hold
-+17.3 ps), but no clean-checkout run has repeated it yet. The B0 tile's own
-equivalence proof ends without an answer (see Status). Release 1.0 is
-therefore not declared; `doc/release.rst` says what it holds and what keeps
-it open.
+Release 1.0 ships two revisions, both **signed off**: A0, and the metal-only
+respin B0 made from the routed A0 by ECO scripts. One `make signoff
+SIGNOFF_RELEASE=1` from a clean checkout of commit e8362b6, with an empty
+build folder, rebuilt A0 of both levels from RTL to GDS and B0 from it, and
+gave SIGNOFF PASS with the release bars on all four configurations
+(`xab_slice` 29 checks, `xab_tile` 30, `xab_slice-b0` 30, `xab_tile-b0` 31),
+with every own check, the four-state runs of both revisions, the queue proof
+and the proofs that all four routed netlists equal their RTL (record:
+`runs/release-r3-signoff.rst`; 81 minutes on 15 cores). The release bars
+hold each figure to `runs/signoff.csv`, so the A0 figures below equal those
+of the A0 run of record at commit 4dc6e5e (`runs/a0-signoff-of-record.rst`)
+and come from both runs. `doc/release.rst` describes the revisions.
 
 ## Targets and results
 
@@ -64,17 +57,18 @@ proof gives (`make proof`).
 | item | state |
 |---|---|
 | RTL | frozen at commit 0af53f8 (nine-entry queue); the specification gives the measured cell counts and the outline |
-| A0 `xab_slice` | SIGNOFF PASS in the run of record (commit 4dc6e5e) |
-| A0 `xab_tile` | SIGNOFF PASS in the run of record (commit 4dc6e5e), feed points of the specification |
-| own checks | utilization, channels, SLVT, spares, feed points, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run, queue proof: all pass in the run of record |
-| bench | 10 runs; the commit b148432 run's mutant check gives tile 90% of the draw and 90% of the control draw, slice 100% and 90% (survivors and reasons in `doc/verification.rst`) |
+| A0 `xab_slice` | SIGNOFF PASS in the run of record (commit 4dc6e5e) and with the release bars (commit e8362b6) |
+| A0 `xab_tile` | SIGNOFF PASS in the run of record (commit 4dc6e5e) and with the release bars (commit e8362b6), feed points of the specification |
+| own checks | utilization, channels, SLVT, spares, feed points, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run, queue proof: all pass in the run of record and in the release run |
+| bench | 10 runs; the release run's mutant check gives tile 90% of the draw and 90% of the control draw, slice 100% and 90% (survivors and reasons in `doc/verification.rst`) |
 | protocol models | both pass (`make model`) |
-| B0 `xab_slice` | SIGNOFF PASS (commit b148432 run); proved equal to the patched RTL; 13 gates and 4 flops from three spare groups, every A0 cell kept, XOR below M1 empty |
-| B0 `xab_tile` | 26 gates, 8 flops and a buffer from four spare groups by the register file, every A0 cell kept, XOR below M1 empty, scan shift of all 24 chains passes; the b148432 run failed `electrical` on `ahb_hwdata[10]` (no port buffer), mended in commit 6a407c1; the mended tile passed a whole sign-off run in the working tree (30 checks), not yet from a clean checkout; eqcheck gives no answer (open), the sign-off's `equiv` and `rtl` pass |
-| B0 bench | `make b0-tb`: the ten A0 runs and `pass_over`, `pad_drop` pass on B0; the B0 runs fail on A0 as they must |
+| B0 `xab_slice` | SIGNOFF PASS in the release run (commit e8362b6), frozen included; proved equal to the patched RTL; 13 gates and 4 flops from three spare groups, every A0 cell kept, XOR below M1 empty |
+| B0 `xab_tile` | SIGNOFF PASS in the release run (commit e8362b6; setup +47.5 ps, hold +17.3 ps); proved equal to the patched RTL; 26 gates, 8 flops and a buffer from four spare groups by the register file, every A0 cell kept, XOR below M1 empty, scan shift of all 24 chains passes |
+| B0 bench | `make b0-tb`: the ten A0 runs and `pass_over`, `pad_drop` pass on B0; the B0 runs fail on A0 as they must; mutants on B0: slice 100% and 85%, tile 86.7% and 90% (release run) |
 | spare-cell maps | `runs/b0-slice-spares.csv`, `runs/b0-tile-spares.csv` (generated by `eco/spare_map.py`) |
-| release | `signoff run --release` was not run on any configuration; release 1.0 is open |
-| hand-off views | `make handoff` and `make handoff-b0` build and read back every view of both levels and revisions (A0 from the run of record's databases) |
+| release | 1.0 at commit e8362b6: `signoff run --release` passes on all four configurations; `signoff/pending` is empty |
+| hand-off views | `make handoff` and `make handoff-b0` build and read back every view of both levels and revisions; the views of record and their runs are listed in `doc/integration.rst` |
+| open | no sign-off item; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
 
 ## Building and testing
 
