@@ -97,16 +97,22 @@ read-back check a bad input (constraints that source the sign-off command's
 procedures, a fast model with the slow delays, an abstract that lacks a pin,
 a SPEF that lacks most nets) and passes only if each check fails.
 
-The views of record:
+The views of record were built by ``make handoff`` and ``make handoff-b0``
+in the checkout of the release run, commit e8362b6, from the databases that
+the run made (``runs/release-r3-signoff.rst``). All 24 read-back checks
+passed, and the run took 2 minutes.
 
-========  ==============  =====================  ========  =================================
+========  ==============  =====================  ========  ==================================
 revision  level           database               commit    run
-========  ==============  =====================  ========  =================================
-A0        ``xab_slice``   final slice layout     4dc6e5e   sign-off of record, ``make handoff``
-A0        ``xab_tile``    final tile layout      4dc6e5e   sign-off of record, ``make handoff``
-B0        ``xab_slice``   slice ECO              5abc7bf   respin r2, ``make handoff-b0``
-B0        ``xab_tile``    tile ECO               5abc7bf   respin r2, ``make handoff-b0``
-========  ==============  =====================  ========  =================================
+========  ==============  =====================  ========  ==================================
+A0        ``xab_slice``   final slice layout     e8362b6   release run, ``make handoff``
+A0        ``xab_tile``    final tile layout      e8362b6   release run, ``make handoff``
+B0        ``xab_slice``   slice ECO              e8362b6   release run, ``make handoff-b0``
+B0        ``xab_tile``    tile ECO               e8362b6   release run, ``make handoff-b0``
+========  ==============  =====================  ========  ==================================
+
+The A0 layouts of the release run equal those of the A0 run of record
+(commit 4dc6e5e) in every figure that ``runs/signoff.csv`` holds.
 
 Placement
 ---------

@@ -72,7 +72,7 @@ mutants, all and control      100%, 90%   90%, 90%    100%, 85%     86.7%, 90%
 equivalence to the RTL        equal       equal       equal         equal
 ============================  ==========  ==========  ============  ============
 
-Not run in this run: the protocol models (``make model``, outside CI and
-outside ``make signoff``) and the hand-off views (``make handoff``,
-``make handoff-b0``), which were built and read back from earlier databases
-of the same commits' layouts.
+After the run, ``make handoff`` and ``make handoff-b0`` built the hand-off
+views of both revisions from its databases in the same checkout, and all 24
+read-back checks passed (2 minutes). The protocol models (``make model``) are
+outside ``make signoff`` and were not run here.
