@@ -34,3 +34,7 @@ tile-r18,final,64.1,0,8.9,0,0,
 slice-r19,final,27.9,0,18.3,9,0,3485
 tile-r19,final,51.0,0,9.8,0,0,
 tile-r20,final,50.6,0,17.8,0,0,6259
+release-r3-slice,final,27.9,0,18.3,0,0,
+release-r3-tile,final,50.6,0,17.8,0,0,
+release-r3-slice-b0,eco,27.9,0,18.3,0,0,
+release-r3-tile-b0,eco,47.5,0,17.3,0,0,
