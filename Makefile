@@ -14,6 +14,7 @@ all: signoff
 include tools/tools.mk
 include flow/xab_slice/xab_slice.mk
 include flow/xab_tile/xab_tile.mk
+include flow/xab_tile_compact/xab_tile_compact.mk
 include scripts/checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk

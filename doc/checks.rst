@@ -29,6 +29,12 @@ target                     what it runs
 ``check-flat-slice``       the same script on the slice alone
 ``check-faults``           every check on its bad input, each of which must fail
 ``checks``                 all of the above but the faults
+``check-compact``          channels, SLVT share, spares and feed points of the
+                           compact tile
+``check-scan-compact``     scan shift of the compact tile (24 chains)
+``check-flat-compact``     flat timing of the compact tile, both modes at SS
+                           and FF
+``checks-compact``         the three compact targets above
 =========================  ====================================================
 
 Use ``make -k`` to see every failure in one run. The checks read the final
@@ -36,17 +42,27 @@ views below, which you can point elsewhere on the make command line. Logs and
 generated files go to ``CHECKS_BUILD`` (default ``build/checks``). The timing
 runs and the simulator take ``CHECK_THREADS`` threads (default 3).
 
-========================  ================================================
-variable                  default
-========================  ================================================
-``SLICE_FINAL_DEF``       ``build/xab_slice/final/xab_slice.def``
-``SLICE_FINAL_NETLIST``   ``6_final.v`` of the slice's flow results
-``SLICE_FINAL_SPEF``      ``6_final.spef`` of the slice's flow results
-``TILE_FINAL_DEF``        ``build/xab_tile/final/xab_tile.def``
-``TILE_FINAL_NETLIST``    ``6_final.v`` of the tile's flow results
-``TILE_FINAL_SPEF``       ``6_final.spef`` of the tile's flow results
-``SLICE_LEF``             ``xab_slice.lef`` in the slice's views
-========================  ================================================
+=========================  ====================================================
+variable                   default
+=========================  ====================================================
+``SLICE_FINAL_DEF``        ``build/xab_slice/final/xab_slice.def``
+``SLICE_FINAL_NETLIST``    ``6_final.v`` of the slice's flow results
+``SLICE_FINAL_SPEF``       ``6_final.spef`` of the slice's flow results
+``TILE_FINAL_DEF``         ``build/xab_tile/final/xab_tile.def``
+``TILE_FINAL_NETLIST``     ``6_final.v`` of the tile's flow results
+``TILE_FINAL_SPEF``        ``6_final.spef`` of the tile's flow results
+``SLICE_LEF``              ``xab_slice.lef`` in the slice's views
+``COMPACT_FINAL_DEF``      ``build/xab_tile_compact/final/xab_tile.def``
+``COMPACT_FINAL_NETLIST``  ``6_final.v`` of the compact tile's flow results
+``COMPACT_FINAL_SPEF``     ``6_final.spef`` of the compact tile's flow results
+=========================  ====================================================
+
+The compact tile places the same A0 slices as the tile on a smaller outline,
+so its checks and limits are those of the tile. Its scan shift and flat timing
+read the A0 slice's final netlist and SPEF, and its feed points are checked
+against ``signoff/xab_tile-compact.toml``. Its logs go to
+``xab_tile_compact/`` in ``CHECKS_BUILD``. The bad inputs of
+``check-faults`` cover these runs too, since they use the same scripts.
 
 What each check measures
 ------------------------

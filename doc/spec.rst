@@ -849,6 +849,140 @@ to back 0.06 um apart and the slice channels are 4 um, within the 10 um limit.
 The top logic fills about 32% of the band area, and the slice channels carry
 only buffers.
 
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds a second layout of the tile, ``compact``, with the same RTL,
+the same netlist and the same signed-off slice placed four times. Only the
+top is laid out again, on a smaller outline. The chip carries 32 tiles, so the
+tile's die area is its cost, and the compact tile must stay at or under
+74,000 um2. The outline below is derived from the routed 1.0 tile (release run
+of commit e8362b6), measured by ``scripts/floorplan_figures.py``.
+
+The 1.0 top places 6,259 um2 of cells (taps included) in 17,574 um2 of band
+area, 36%:
+
+==================  ===============  ==========  ==========  ======  ==========
+band                box (um)         free (um2)  cells       util.   hold
+                                                 (um2)               buffers
+==================  ===============  ==========  ==========  ======  ==========
+egress strip        163.2 x 30.0     4,901       3,154       64%     6,212
+K/V band            163.2 x 86.9     2,948       1,011       34%     1,508
+slice channels      3 x 4.0 x 338    4,063       285         7%      2
+edge strips         2 x 4.0 x 338    2,710       155         6%      0
+north band          163.2 x 18.1     2,953       1,653       56%     3,498
+==================  ===============  ==========  ==========  ======  ==========
+
+The egress strip holds the south port registers and the egress pipeline,
+5,100 flops of ``u_egress`` in 1,847 um2, and the north band the ingress pin
+and quarter registers, 2,270 flops in 827 um2. Hold buffers are 783 um2 of the
+top's cells, and 419 um2 of them stand in the egress strip. The channels and
+edge strips hold little more than their taps.
+
+Routing demand was counted as the routed wires that cross a cut line, against
+the tracks of the layers that run across it:
+
+==================================  ==========================================
+cut line                            wires against tracks
+==================================  ==========================================
+each slice channel, mid-height      M3 2 to 9 of 111, M5 1 to 8 of 83, M7 0 to 5
+each edge strip, mid-height         M3 at most 7 of 111, M5 at most 5 of 84
+egress strip, across each column    M2 about 100 of 834, M4 161 to 189 of 626,
+                                    M6 47 to 102 of 469
+egress strip top edge               M3 455, M5 1,037, M7 388 (into the K/V band)
+K/V pair channel, mid-height        M3 93 to 104 of 167, M5 72 to 85 of 125,
+                                    M7 33 to 42 of 94
+over a K/V SRAM, mid-height         M5 4 to 30 of 348, M7 7 to 15
+north band, across each column      M4 36 to 114 of 377, M6 9 to 60 of 283
+north band bottom edge              M5 1,257 (the slices' north pins)
+==================================  ==========================================
+
+The global route of 1.0 had no overflow. The pair channel is the only place
+that is well used, at about 60% of its upright tracks, because the 269 M4 pins
+of each SRAM face it and the SRAMs block M1 to M4. Above M4 the SRAMs are almost
+free.
+
+Width
+^^^^^
+
+The slices fix 4 x 35.802 um. Neither the channels nor the edge strips are
+needed for their area or their tracks, so they are set by the K/V pairs under
+the slices. A pair is 2 x 16.72 um plus its pin channel P, and it stands
+centred under its slice, so a slice channel must be at least the pair's
+excess over the slice width, 33.44 + P - 35.802 um, plus room between the
+backs of neighbouring pairs, and an edge strip at least half that excess.
+
+The chip's feed points fix the lower end of the width. They stand every 20 um
+at least 20 um inside the edges, so a tile narrower than 160 um loses the
+column at x = 140 um. With that column taken away on the 1.0 layout, the
+static drop on VSS rose to 3.62% at the east SRAM (sign-off IR run on the
+release database with 132 feed points, VDD and VSS), against the top's 2%. A
+width of 160 um is therefore the floor, and it takes P below 6 um:
+
+==================================================  =================
+width                                               figure
+==================================================  =================
+die, the least that keeps 7 feed-point columns      160.0 um
+core, less 2 x 1.08 um margin                       157.84 um
+slices                                              143.208 um
+pin channel P (1.0: 6 um)                           5.8 um
+pair, 2 x 16.72 + 5.8 um                            39.24 um
+slice channel, pair less slice, and 0.29 um         3.726 um
+edge strip, half the pair's excess                  1.727 um
+core as built, 2,923 sites                          157.842 um
+==================================================  =================
+
+The pin channel keeps 97% of its upright tracks, so about 62% of them are
+used, with the M5 tracks over the SRAMs free for any excess. The edge strips
+keep no rows, since a 1.19 um row cannot hold a scan flop and its spare group
+(see *Spare cells*).
+
+Height
+^^^^^^
+
+The K/V band keeps its 84 um SRAMs and the 2.7 um gap under the slices, and
+the slice row its 338.04 um. The feed points again fix a floor: a tile lower
+than 460 um loses the row at y = 440 um. The two bands take the rest:
+
+==================================================  =================
+height                                              figure
+==================================================  =================
+die, the least that keeps 22 feed-point rows        460.0 um
+core, less 2 x 1.08 um margin                       457.84 um
+slice row                                           338.04 um
+K/V band, 84 + 2.7 um, in whole rows                86.94 um
+egress strip and north band together                32.86 um
+==================================================  =================
+
+The split follows the cells. Without hold buffers the north band holds
+1,398 um2 and the egress strip 2,735 um2; the K/V band has about 1,900 um2 of
+room at the 34% it was placed at. At 13.23 um the north band is 2,088 um2, so
+it is placed at 67%, and its horizontal tracks stay below half used (M4 114 of
+275). The egress strip gets the other 19.62 um, which the outline rounds to
+20 um of strip in 106.92 um of south band. The strip and the K/V band then
+offer 5,606 um2 for 3,637 um2 of cells, 65%. Both bands are only that full
+once the hold buffers are cut at their cause (see *Hold buffers*); with the
+1.0 count they would be at 79% and 74%.
+
+==================================================  =================
+compact tile                                        figure
+==================================================  =================
+die                                                 160.002 x 460.35 um
+area                                                73,657 um2
+against 1.0 (78,599 um2)                            6.3% smaller
+feed points                                         154, 77 for each net
+==================================================  =================
+
+The pins keep their places by column. The south edge carries 1,545 pins on M5,
+384 of them in each column's 39.5 um (823 tracks), and the north edge 256
+``ing_data`` pins above each 35.8 um slice (746 tracks), both under half of
+the tracks at one pin a track.
+
+The feed points stay at x = 20 to 140 um and y = 20 to 440 um. The north band's
+top edge comes 20.35 um from the last row of points instead of 35.2 um, and the
+east SRAMs 16.1 um from the last column instead of 19.4 um, which is where the
+1.0 drop was worst (VSS at the north edge, VDD at the east SRAM).
+
 Power grid
 ----------
 

@@ -117,3 +117,9 @@ handoff-faults:
 handoff-b0:
 	$(MAKE) --no-print-directory handoff HANDOFF_REV=B0 \
 		HANDOFF_SLICE_DB=$(B0_SLICE_RESULTS) HANDOFF_TILE_DB=$(B0_TILE_RESULTS)
+
+# The compact tile's views, with the A0 slice that it places
+.PHONY: handoff-compact
+handoff-compact:
+	$(MAKE) --no-print-directory handoff HANDOFF_REV=compact \
+		HANDOFF_SLICE_DB=$(SLICE_RESULTS) HANDOFF_TILE_DB=$(COMPACT_RESULTS)

@@ -29,6 +29,7 @@ step bench-tile make -s bench-tile
 step bench-slice make -s bench-slice
 step flow-slice make -s ci-slice
 step early-tile make -s ci-tile
+step early-compact make -s ci-compact
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

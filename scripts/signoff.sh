@@ -40,23 +40,33 @@ step build-b0-slice make -s slice-b0 slice-b0-views slice-b0-synth slice-b0-chec
 step build-b0-tile make -s tile-b0 tile-b0-synth tile-b0-checks
 step b0-bench make -s b0-tb
 
+# Lay out the compact tile from the same netlist and slice views
+step build-compact make -s compact-final
+
 # Sign off each level and revision, one whole run at a time
 step signoff-slice signoff run signoff/xab_slice.toml -j "$cores" "${record[@]}"
 step signoff-tile signoff run signoff/xab_tile.toml -j "$cores" "${record[@]}"
 step signoff-slice-b0 signoff run signoff/xab_slice-b0.toml -j "$cores" "${record[@]}"
 step signoff-tile-b0 signoff run signoff/xab_tile-b0.toml -j "$cores" "${record[@]}"
+step signoff-compact signoff run signoff/xab_tile-compact.toml -j "$cores" "${record[@]}"
 
 # Own checks of what the sign-off command does not measure
 step own-checks make -s -k checks
 step four-state bash tools/sim/xcheck.sh
 step four-state-b0 make -s b0-four-state
 step queue-proof make -s proof
+step own-checks-compact make -s -k checks-compact
 
 # Prove each routed netlist equal to its RTL
 step equiv-a0 make -s slice-equiv tile-equiv
 step equiv-b0-slice make -s slice-b0-equiv
 step equiv-b0-tile make -s tile-b0-equiv
 step equiv-b0-tile-fault make -s tile-b0-equiv-fault
+step equiv-compact make -s compact-equiv
+
+# Power and hold reports of the compact tile, to be enabled with their make targets
+# step power-compact make -s compact-power
+# step hold-compact make -s compact-hold
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

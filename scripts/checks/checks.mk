@@ -14,6 +14,9 @@ SLICE_FINAL_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 TILE_FINAL_DEF ?= build/xab_tile/final/xab_tile.def
 TILE_FINAL_NETLIST ?= $(TILE_RESULTS)/6_final.v
 TILE_FINAL_SPEF ?= $(TILE_RESULTS)/6_final.spef
+COMPACT_FINAL_DEF ?= build/xab_tile_compact/final/xab_tile.def
+COMPACT_FINAL_NETLIST ?= $(COMPACT_RESULTS)/6_final.v
+COMPACT_FINAL_SPEF ?= $(COMPACT_RESULTS)/6_final.spef
 SLICE_LEF ?= $(SLICE_VIEWS)/xab_slice.lef
 
 CELL_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -27,7 +30,9 @@ check_timing = env FLOW_HOME=$(FLOW_HOME) $(3) tools/timing/run_tcl.sh $(1) $(2)
 .PHONY: checks check-slice check-tile check-scan check-flat check-faults \
 	check-slice-utilization check-slice-slvt check-slice-spares check-slice-scheduler \
 	check-tile-channels check-tile-slvt check-tile-spares check-tile-feed-points \
-	check-scan-slice check-scan-tile check-flat-slice
+	check-scan-slice check-scan-tile check-flat-slice \
+	checks-compact check-compact check-compact-channels check-compact-slvt check-compact-spares \
+	check-compact-feed-points check-scan-compact check-flat-compact
 
 checks: check-slice check-scan-slice check-tile check-scan-tile check-flat
 
@@ -103,6 +108,41 @@ check-flat-slice:
 				CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP=xab_slice \
 				CHECK_NETLISTS=$(SLICE_FINAL_NETLIST) CHECK_SPEF=$(SLICE_FINAL_SPEF) \
 				CHECK_SDC=constraints/xab_slice_$${mode}.sdc) \
+				|| status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Compact tile, which places the same A0 slices on its own outline
+checks-compact: check-compact check-scan-compact check-flat-compact
+
+check-compact: check-compact-channels check-compact-slvt check-compact-spares check-compact-feed-points
+
+check-compact-channels:
+	$(PYTHON) $(CHECKS)/channels.py $(COMPACT_FINAL_DEF) --lef $(TILE_LEFS) --block xab_slice --count 4 --max-channel 10
+
+check-compact-slvt:
+	$(PYTHON) $(CHECKS)/slvt_share.py $(COMPACT_FINAL_DEF) --lef $(TILE_LEFS) --limit 28
+
+check-compact-spares:
+	$(PYTHON) $(CHECKS)/spares.py $(COMPACT_FINAL_DEF) --lef $(TILE_LEFS) --share 3 --reach 20
+
+check-compact-feed-points:
+	$(PYTHON) scripts/feed_points.py $(COMPACT_FINAL_DEF) --check signoff/xab_tile-compact.toml
+
+check-scan-compact:
+	$(PYTHON) $(CHECKS)/scan_shift.py $(COMPACT_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) --top xab_tile --chains 24 \
+		--clocks clk_core clk_fabric --hold scan_en=1 scan_mode=1 rst_core_n=1 rst_fabric_n=1 \
+		$(SCAN_MODELS) --build $(CHECKS_BUILD)/xab_tile_compact/scan
+
+check-flat-compact:
+	status=0; \
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			$(call check_timing,$(CHECKS)/flat_timing.tcl,$(CHECKS_BUILD)/xab_tile_compact/flat_$${mode}_$${corner}.log,\
+				CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP=xab_tile \
+				CHECK_NETLISTS="$(COMPACT_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)" CHECK_SPEF=$(COMPACT_FINAL_SPEF) \
+				CHECK_BLOCK_SPEF="xab_slice $(SLICE_FINAL_SPEF)" CHECK_SDC=constraints/xab_tile_$${mode}.sdc) \
 				|| status=1; \
 		done; \
 	done; \

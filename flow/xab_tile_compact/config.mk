@@ -1,0 +1,18 @@
+# Compact tile layout settings
+
+# Start from the tile's settings and scripts, then change the outline and the hold work
+include $(dir $(lastword $(MAKEFILE_LIST)))../xab_tile/config.mk
+export COMPACT_FLOW_DIR := $(PROJECT_ROOT)/flow/xab_tile_compact
+
+# Floorplan
+# The specification derives these bands from the measured 1.0 layout. The die comes out at
+# 160.002 x 460.35 um, just large enough to keep all 154 feed points of the chip's grid.
+export TILE_NORTH_BAND = 13.23
+export TILE_EGRESS_STRIP = 20
+export TILE_SLICE_CHANNEL = 3.726
+export TILE_EDGE_STRIP = 1.727
+export TILE_PAIR_CHANNEL = 5.8
+
+# Rows narrower than a scan flop and its spare group are left out
+export TAPCELL_TCL = $(COMPACT_FLOW_DIR)/tapcell.tcl
+export TILE_ROW_MIN_WIDTH = 2.0
