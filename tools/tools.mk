@@ -36,3 +36,7 @@ SLICE_B0_EQUIV = tools/equiv/xab_slice_b0.sh
 
 # Equivalence of the respin's tile, with the slices as boxes
 TILE_B0_EQUIV = tools/equiv/xab_tile_b0.sh
+
+# Build the compact tile's tree with the ingress registers' pin latency made into skew
+COMPACT_FLOW_TOOL = $(TILE_FLOW_TOOL) \
+	CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -latency_as_skew"
