@@ -16,6 +16,7 @@ include flow/xab_slice/xab_slice.mk
 include flow/xab_tile/xab_tile.mk
 include flow/xab_tile_compact/xab_tile_compact.mk
 include scripts/checks/checks.mk
+include scripts/hold_groups.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/eco_layout.mk

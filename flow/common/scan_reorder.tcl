@@ -47,6 +47,20 @@ dict for {chain names} $chains {
 
   set ordered [concat {*}[dict values $leaves]]
 
+  # Optionally take the flops of each leaf from the latest clock arrival to the earliest, so
+  # that every hop inside a leaf launches no earlier than it captures
+  if {[info exists ::env(SCAN_LEAF_ORDER)] && $::env(SCAN_LEAF_ORDER) eq "arrival"} {
+    set ordered {}
+    dict for {leaf members} $leaves {
+      set timed {}
+      foreach flop $members {
+        set pin [get_pins [string map {[ \\[ ] \\]} [$flop getName]]/CLK]
+        lappend timed [list [get_property $pin arrival_min_rise] $flop]
+      }
+      lappend ordered {*}[lmap entry [lsort -real -decreasing -index 0 $timed] {lindex $entry 1}]
+    }
+  }
+
   # Keep synchronizer first stages off the chain end, as the stitching does
   if {$not_last ne ""} {
     set end [expr {[llength $ordered] - 1}]

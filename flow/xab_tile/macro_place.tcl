@@ -59,8 +59,12 @@ for {set column 0} {$column < 4} {incr column} {
 }
 lappend edges $core_right
 set slice_top [expr {$slice_bottom + $slice_height}]
+set channel_density 10
+if {[info exists ::env(TILE_CHANNEL_DENSITY)]} {
+  set channel_density $::env(TILE_CHANNEL_DENSITY)
+}
 foreach {left right} $edges {
-  create_blockage -region [list $left $slice_bottom $right $slice_top] -max_density 10
+  create_blockage -region [list $left $slice_bottom $right $slice_top] -max_density $channel_density
 }
 
 # Fix the macros and report where they went

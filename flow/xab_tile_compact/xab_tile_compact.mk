@@ -12,7 +12,7 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=4 \
 	SYNTH_NETLIST_FILES=$(TILE_NETLIST) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
-	$(TILE_FLOW_TOOL) \
+	$(COMPACT_FLOW_TOOL) \
 	-o $(COMPACT_RESULTS)/1_2_yosys.v -o $(COMPACT_RESULTS)/1_2_yosys.sdc
 
 # Write a stage's database as DEF
