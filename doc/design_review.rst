@@ -5,8 +5,10 @@ The plan of the tile was reviewed before any design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported faults that they could show. R1 to R9 come from that review. S1 to S5
 come from a second review of the control sequencing, the crossings and the B0
-changes. C1 to C6 come from a review of the built design at closure. Each fix is written into the *Specification of the tile*, in the
-section named in the table. No requirement was eased.
+changes. C1 to C6 come from a review of the built design at closure, and P1 to P7 from
+a review of the compact outline of release 1.1 against the requirements and
+the first routed compact layout (run compact-r2). Each fix is written into the
+*Specification of the tile*, in the section named in the table. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +223,64 @@ section named in the table. No requirement was eased.
        the drain term is already low.
      - Bench run ``ahb``: STATUS read in every fabric cycle across three
        drain ends, each checked against the computed edge.
+   * - P1
+     - The band split rested on cutting hold buffers, but no section said how.
+       The first routed compact top had 11,955 hold buffers, 5,590 of them in
+       the north band, which was placed at 88.7% against the 67% planned.
+     - high
+     - Hold buffers (Compact outline): the causes by group and their fixes in
+       the compact tile's clock tree and chain order. The north band is placed
+       at 79% with 3,458 hold buffers.
+     - Run compact-r11 and ``make compact-hold`` on it, against
+       ``make tile-hold`` on the 1.0 release layout.
+   * - P2
+     - A 20 um egress strip cannot hold the egress registers. The drain
+       registers spilled into the pin channels, the gap under the slices and
+       the slice channels (131 flops there, up to y = 312 um).
+     - high
+     - The drain registers of each column are placed in its pin channel on
+       purpose, and a 2% placement blockage keeps registers out of the slice
+       channels (Height). The slice channels hold 303 um2, taps included.
+     - Run compact-r11 band figures (``make compact-figures``) and
+       ``check-compact-channels``.
+   * - P3
+     - A flop in a slice channel stood 41 um from the nearest spare group, and
+       a group was split between two channels across a slice.
+     - medium
+     - The edge strips keep no rows, registers stay out of the channels, and
+       a spare group is added beside any flop that repair leaves out of reach.
+     - ``check-compact-spares`` on run compact-r11.
+   * - P4
+     - The drop was argued from distances, but measured on the first layout it
+       rose to 1.86% on VSS and 1.80% on VDD, at the north band's corners.
+     - medium
+     - Power grid: the compact tile's drop is given as measured, with the
+       place of the worst drop.
+     - Sign-off ``ir`` of the whole run of compact-r11.
+   * - P5
+     - The specification gave 2.5 mW for each K/V SRAM and 68 mW of SRAM power,
+       but the analysis took 4.9 mW for each K/V SRAM and 197 mW of macro
+       power.
+     - medium
+     - Power grid: the SRAM power is stated as the analysis takes it, the
+       stated figure on top of the typical view's internal power.
+     - Sign-off ``power`` of each whole tile run; ``make tile-power`` and
+       ``make compact-power``.
+   * - P6
+     - The first compact global route overflowed at the foot of channel 2-3
+       (123% of capacity), and the pin channels carry up to 70% of their M3
+       and M5 tracks, more than the pooled figure.
+     - low
+     - Width and Height give the measured demand by layer. The later runs
+       route with no overflow.
+     - Run compact-r11 global route and detailed route.
+   * - P7
+     - Arithmetic slips: the slice channel is 39.24 - 35.802 + 0.288 um; half
+       the excess is 1.719 um; the strip, SRAMs and gap round together to
+       106.92 um; the 1.0 die is 165.402 um wide.
+     - low
+     - Corrected in Width, Height and Power grid.
+     - None needed.
 
 Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
 agree that QN is the inverse of the selected input, so the chains invert as

@@ -282,6 +282,79 @@ in that figure and adds to it. If your points land elsewhere over the tile,
 the analysis must be repeated with your points, because the drop depends on
 where they are.
 
+The compact tile
+----------------
+
+Release 1.1 adds a compact layout of the same tile: the same RTL, netlist,
+ports and slices, on a smaller outline. Its views are built by ``make
+handoff-compact`` into ``build/handoff/compact/`` and read back like those of
+A0. Its sign-off configuration is ``signoff/xab_tile-compact.toml``.
+
+=========================  =====================  =====================
+figure                     1.0 (A0, B0)           compact
+=========================  =====================  =====================
+outline                    165.402 x 475.2 um     160.002 x 460.35 um
+area                       78,599 um2             73,657 um2
+slice origins (x, y)       5.088 to 124.512,      2.832 to 121.392,
+                           117.99                 108.0
+K/V SRAM row (y)           31.104 to 115.104      21.12 to 105.12
+feed points                154, x = 20 to 140,    154, x = 20 to 140,
+                           y = 20 to 440 um       y = 20 to 440 um
+power at the sustained     210.4 mW               210.4 mW
+workload (estimate)
+static drop, VSS and VDD   1.79%, 1.53%           1.81%, 1.69%
+=========================  =====================  =====================
+
+The pins keep their edges, layers and order. Their places along the edges
+follow the columns, which stand 39.50 to 39.55 um apart in the compact tile
+(39.79 to 39.84 um in 1.0):
+
+==================  ======  ================================  ================================
+pins                edge    1.0, column 0 to 3 (um)           compact, column 0 to 3 (um)
+==================  ======  ================================  ================================
+``ing_data``        north   5.1-38.1, 51.1-75.9,              2.8-33.3, 42.3-74.4,
+                            93.6-117.7, 130.7-160.3           87.4-117.7, 126.3-157.2
+``kvl_tdata``       south   12.2-22.0, 42.9-65.4,             4.1-25.1, 40.6-58.8,
+                            93.4-120.5, 139.8-153.8           92.4-107.0, 133.1-150.7
+``bc_data``         south   3.1-9.2, 60.1-69.5,               1.4-22.2, 57.7-65.6,
+                            98.2-107.3, 143.5-162.3           92.4-104.7, 138.0-145.3
+``drn_tdata``       south   9.2-42.9, 55.1-82.7,              1.2-40.5, 40.5-80.0,
+                            107.0-122.5, 128.3-159.3          83.8-119.5, 119.6-159.0
+handshakes          north,  74.7 to 90.7 (north),             72.2 to 87.9 (north),
+and beat fields     south   90.3 to 90.7 (south)              78.3 to 87.9 (south)
+west pins           west    355.2 to 474.4                    340.4 to 459.6
+==================  ======  ================================  ================================
+
+The spans are those of ``flow/handoff/pin_table.py`` on the final DEF of each
+layout, counted from the west edge (north and south) or the south edge
+(west). Take the exact places from ``xab_tile_pins.rst`` of each hand-off.
+The feed points follow the same rule on both outlines, so your grid's points
+over the tile do not move, but the straps they join do: the sign-off
+configuration of each layout lists its own ``power.sources``.
+
+Power at the sustained workload, as the sign-off report gives it with the
+split of ``make tile-power`` and ``make compact-power``:
+
+=================================================  ===========  ===========
+part                                               1.0          compact
+=================================================  ===========  ===========
+SRAMs of the K/V buffer                            39.34 mW     39.34 mW
+SRAMs of the slices (32 banks)                     125.89 mW    125.89 mW
+clock tree, top                                    2.00 mW      2.26 mW
+clock trees, slices                                5.94 mW      5.94 mW
+registers and logic, top, without hold buffers     10.03 mW     10.00 mW
+registers and logic, slices                        26.01 mW     26.01 mW
+hold buffers, top                                  1.22 mW      0.92 mW
+tile                                               210.43 mW    210.37 mW
+=================================================  ===========  ===========
+
+The 1.0 figures come from the release run of commit e8362b6 and the compact
+figures from the sign-off run of compact-r11.
+
+The SRAM figures rest on the typical-only SRAM views plus the specification's
+figure for each SRAM, and the slices count with the power of their own run, so
+every row is an estimate.
+
 Scan and test mode
 ------------------
 

@@ -56,17 +56,17 @@ buffer, which the tile's ECO script now places. ``signoff/pending`` is empty.
 ECO scripts and results
 -----------------------
 
-=====================  ===========================  ===========================
-item                   slice                        tile
-=====================  ===========================  ===========================
-ECO script             ``eco/xab_slice_b0.tcl``     ``eco/xab_tile_b0.tcl``
-spare cells used       13 gates, 4 flops            26 gates, 8 flops, 1 buffer
-spare-cell map         ``runs/b0-slice-spares.csv`` ``runs/b0-tile-spares.csv``
-cells added, removed,  0                            0
+=====================  ============================  ============================
+item                   slice                         tile
+=====================  ============================  ============================
+ECO script             ``eco/xab_slice_b0.tcl``      ``eco/xab_tile_b0.tcl``
+spare cells used       13 gates, 4 flops             26 gates, 8 flops, 1 buffer
+spare-cell map         ``runs/b0-slice-spares.csv``  ``runs/b0-tile-spares.csv``
+cells added, removed,  0                             0
 moved or resized
-GDS XOR below M1       empty on 16 layers           empty on 16 layers
-equivalence to RTL     equal                        equal
-=====================  ===========================  ===========================
+GDS XOR below M1       empty on 16 layers            empty on 16 layers
+equivalence to RTL     equal                         equal
+=====================  ============================  ============================
 
 The XOR (``eco/gds_xor.py``) compares every drawn layer below M1 and was seen
 to fail on a copy with one spare buffer moved by one site (54 differing

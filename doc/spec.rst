@@ -820,21 +820,21 @@ is commit 0af53f8, which cut the slice queue to the nine entries that its
 occupancy bound needs. The outline is derived from the measured cell area,
 and the placed figures come from the sign-off of record (commit 4dc6e5e):
 
-==================================================  ===================
-as built at RTL freeze                              figure
-==================================================  ===================
-slice, synthesized cells                            15,560
-slice, placed cells with tree, repair, spares       20,703 (3,412 um2)
-slice cells with taps, as the utilization counts    3,485 um2
-slice core at 56%, 3,446 um2 / 0.56 + 5,618 um2     11,772 um2
-slice core as placed, 34.938 x 336.96 um            11,773 um2
-slice die                                           35.802 x 338.04 um
-top, synthesized cells                              16,149
-top, placed cells                                   41,669 (5,755 um2)
-tile, all levels, synthesized cells                 78,359
-tile, all levels, placed cells, 41,669 + 4 x 20,703 124,481
-tile die                                            165.402 x 475.2 um
-==================================================  ===================
+===================================================  ===================
+as built at RTL freeze                               figure
+===================================================  ===================
+slice, synthesized cells                             15,560
+slice, placed cells with tree, repair, spares        20,703 (3,412 um2)
+slice cells with taps, as the utilization counts     3,485 um2
+slice core at 56%, 3,446 um2 / 0.56 + 5,618 um2      11,772 um2
+slice core as placed, 34.938 x 336.96 um             11,773 um2
+slice die                                            35.802 x 338.04 um
+top, synthesized cells                               16,149
+top, placed cells                                    41,669 (5,755 um2)
+tile, all levels, synthesized cells                  78,359
+tile, all levels, placed cells, 41,669 + 4 x 20,703  124,481
+tile die                                             165.402 x 475.2 um
+===================================================  ===================
 
 The slice's outline was sized for 3,446 um2 of final cells. The hold repair
 to 15 ps added about 40 um2, so the slice reads 56.6%. The tile places about
@@ -916,8 +916,8 @@ The chip's feed points fix the lower end of the width. They stand every 20 um
 at least 20 um inside the edges, so a tile narrower than 160 um loses the
 column at x = 140 um. With that column taken away on the 1.0 layout, the
 static drop on VSS rose to 3.62% at the east SRAM (sign-off IR run on the
-release database with 132 feed points, VDD and VSS), against the top's 2%. A
-width of 160 um is therefore the floor, and it takes P below 6 um:
+release database with 132 feed points), against the top's 2%. A width of
+160 um is therefore the floor, and it takes P below 6 um:
 
 ==================================================  =================
 width                                               figure
@@ -927,22 +927,26 @@ core, less 2 x 1.08 um margin                       157.84 um
 slices                                              143.208 um
 pin channel P (1.0: 6 um)                           5.8 um
 pair, 2 x 16.72 + 5.8 um                            39.24 um
-slice channel, pair less slice, and 0.29 um         3.726 um
-edge strip, half the pair's excess                  1.727 um
+slice channel, 39.24 - 35.802 um and 0.288 um       3.726 um
+between the backs of two pairs
+edge strip, at least half the excess of 1.719 um    1.727 um
 core as built, 2,923 sites                          157.842 um
 ==================================================  =================
 
-The pin channel keeps 97% of its upright tracks, so about 62% of them are
-used, with the M5 tracks over the SRAMs free for any excess. The edge strips
-keep no rows, since a 1.19 um row cannot hold a scan flop and its spare group
-(see *Spare cells*).
+The slices snap to the placement grid, so the channels are 3.702, 3.750 and
+3.702 um as placed, and the edge strips 1.752 and 1.728 um. The pin channel
+keeps 97% of its upright tracks. In the compact layout its wires take up to
+109 of 161 M3 tracks and 85 of 121 M5 tracks (70%), and the M5 tracks over the
+SRAMs stay free for any excess. The edge strips keep no rows, since a 1.19 um
+row cannot hold a scan flop and its spare group: the detailed placer split a
+group across a slice when they had rows.
 
 Height
 ^^^^^^
 
-The K/V band keeps its 84 um SRAMs and the 2.7 um gap under the slices, and
-the slice row its 338.04 um. The feed points again fix a floor: a tile lower
-than 460 um loses the row at y = 440 um. The two bands take the rest:
+The K/V band keeps its 84 um SRAMs and a gap of about 2.7 um under the slices,
+and the slice row its 338.04 um. The feed points again fix a floor: a tile
+lower than 460 um loses the row at y = 440 um. The two bands take the rest:
 
 ==================================================  =================
 height                                              figure
@@ -950,19 +954,36 @@ height                                              figure
 die, the least that keeps 22 feed-point rows        460.0 um
 core, less 2 x 1.08 um margin                       457.84 um
 slice row                                           338.04 um
-K/V band, 84 + 2.7 um, in whole rows                86.94 um
-egress strip and north band together                32.86 um
+SRAMs and gap, at least 84 + 2.7 um                 86.7 um
+egress strip and north band together                33.10 um
 ==================================================  =================
 
 The split follows the cells. Without hold buffers the north band holds
-1,398 um2 and the egress strip 2,735 um2; the K/V band has about 1,900 um2 of
-room at the 34% it was placed at. At 13.23 um the north band is 2,088 um2, so
-it is placed at 67%, and its horizontal tracks stay below half used (M4 114 of
-275). The egress strip gets the other 19.62 um, which the outline rounds to
-20 um of strip in 106.92 um of south band. The strip and the K/V band then
-offer 5,606 um2 for 3,637 um2 of cells, 65%. Both bands are only that full
-once the hold buffers are cut at their cause (see *Hold buffers*); with the
-1.0 count they would be at 79% and 74%.
+1,398 um2 and the egress strip 2,735 um2. At 13.23 um the north band is
+2,088 um2, so it is placed at 67% without hold buffers, and its horizontal
+tracks stay below half used (M4 114 of 275). The egress strip gets the other
+19.87 um. The outline rounds the strip, the SRAMs and the gap together to
+whole rows, so the south band is 106.92 um: a 20.04 um strip, the SRAMs and a
+2.88 um gap. The strip alone (3,163 um2) cannot hold the egress pipeline, so
+the drain registers of each column also fill the rows of its pin channel,
+which lie between the register and its ``drn_tdata`` pins. The slice channels
+are kept free of registers by a placement blockage that lets only 2% of their
+area fill during global placement.
+
+The bands are only as full as planned once the hold buffers are cut at their
+causes (see *Hold buffers*). As built, the compact tile places 5,843 um2 of
+cells (6,259 in 1.0):
+
+==================  ===============  ==========  ==========  ======  ==========
+band                box (um)         free (um2)  cells       util.   hold
+                                                 (um2)               buffers
+==================  ===============  ==========  ==========  ======  ==========
+egress strip        157.8 x 20.0     3,163       2,326       74%     1,504
+K/V band            157.8 x 86.9     2,477       1,570       63%     1,170
+slice channels      3 x 3.7 x 338    3,770       303         8%      46
+edge strips         2 x 1.7 x 338    1,176       0           0%      0
+north band          157.8 x 13.2     2,088       1,644       79%     3,458
+==================  ===============  ==========  ==========  ======  ==========
 
 ==================================================  =================
 compact tile                                        figure
@@ -979,9 +1000,66 @@ The pins keep their places by column. The south edge carries 1,545 pins on M5,
 the tracks at one pin a track.
 
 The feed points stay at x = 20 to 140 um and y = 20 to 440 um. The north band's
-top edge comes 20.35 um from the last row of points instead of 35.2 um, and the
-east SRAMs 16.1 um from the last column instead of 19.4 um, which is where the
-1.0 drop was worst (VSS at the north edge, VDD at the east SRAM).
+top edge comes 20.35 um from the last row of points instead of 35.2 um. The
+east SRAM's east edge stands 18.9 um from the column at x = 140 um (22.1 um in
+1.0), but that column's VDD points fall on the strap at 139.437 um, so the
+edge is about as far from its VDD feed as in 1.0. The drop of the compact
+tile is measured, not derived: see *Power grid*.
+
+Hold buffers
+^^^^^^^^^^^^
+
+The 1.0 top places 11,220 hold buffers, 783 um2 or an eighth of its cell
+area. ``scripts/hold_groups.tcl`` traces each one to the endpoints it pads
+and counts it once, in the order of the table, at the stage that added it:
+
+==============  =======  =======  =======  =======  =======  =======
+group           to the   global   after    1.0      compact  change
+                tree     route    routing  total    total
+==============  =======  =======  =======  =======  =======  =======
+ports           3,022    1,338    637      4,997    4,788    -4%
+scan chains     2,630    363      2,186    5,179    582      -89%
+SRAM            778      243      3        1,024    382      -63%
+slice boundary  2        4        0        6        350
+other           5        1        8        14       76
+all             6,437    1,949    2,834    11,220   6,178    -45%
+==============  =======  =======  =======  =======  =======  =======
+
+The stages are those of the 1.0 release layout, with four buffers from
+placement counted to the tree. In the compact layout (run compact-r11) the
+hold buffers take 455 um2 (783 um2 in 1.0). The causes and their fixes:
+
+- Scan chains. A shift hop is only the flop's clock-to-output (35 to 43 ps at
+  FF). The chains were stitched by place after global placement, so a hop
+  crossed between clock leaves at almost every flop, and about 3,900 hops came
+  within the 15 ps hold margin. The compact tile orders each chain by clock
+  leaf once the tree is built, and the flops of a leaf from the latest clock
+  arrival to the earliest, so that no hop inside a leaf captures later than it
+  launches. The chains keep their flops and their ends.
+- SRAM. The write pins of the K/V SRAMs need 50 ps of hold, and their clock
+  hung one level above the nearest leaf arrived about 36 ps after the load
+  registers that drive them. The compact tile hangs them two levels above.
+- Ports. An input port's budget counts from the early clock of the reference
+  register, which the sign-off takes at the mean arrival, on another branch of
+  a tree about 280 ps deep at FF. The capture register's late clock then
+  stands some 40 ps after the launch (5% derate on both branches and no
+  common path to credit), against about 20 ps of data delay. The compact tile
+  asks for the ingress registers' clock 45 ps ahead of the tree at the slow
+  corner, which the tree builds as skew. The pin and quarter registers arrive
+  6 ps before the mean at FF, inside the sign-off's bound on port registers,
+  and the quarter registers keep over 40 ps of hold at the slice pins. The
+  load registers ``kvl_data_q`` keep their clock, since they launch into the
+  SRAMs.
+
+The slice boundary gains 349 buffers at global route, on drain bits whose
+registers now stand in the pin channels close under the slice pins; without
+their buffers none of them misses hold by sign-off's timing. The fixes keep
+the 8 ps hold uncertainty and the flow's 15 ps margin. The ports remain the
+largest group: sign-off's single-corner timing at FF reads
+the ingress ports' hold slack at 28 to 48 ps (worst and median), well above
+the margin, because the flow's repair, with both corners loaded, pads them
+more than the sign-off needs. This is listed as an open weakness of the flow
+in *Release 1.1* of the release notes.
 
 Power grid
 ----------
@@ -1006,13 +1084,30 @@ The chip's grid feeds the tile's M7 on a 20 um grid of points in a
 checkerboard, like a bump pattern. A point at (x, y) from the south-west corner
 of the tile, with x and y multiples of 20 um and at least 20 um inside every
 edge, feeds VDD where (x + y) / 20 is even and VSS where it is odd. Each point
-joins the nearest M7 strap of its net. On the 165.6 x 475.2 um tile that gives
-x = 20 to 140 um and y = 20 to 440 um, 154 points, 77 for each net. The IR
+joins the nearest M7 strap of its net. On the 165.402 x 475.2 um tile of 1.0
+and on the 160.002 x 460.35 um compact tile that gives x = 20 to 140 um and
+y = 20 to 440 um, 154 points, 77 for each net. The IR
 analysis of the top places a voltage source at each point.
 
-The analysis takes 1.5 mW for each ``fakeram_256x64`` and 2.5 mW for each
-``fakeram_256x128``, 68 mW of SRAM power in the tile, and the logic power from
-the switching activity of the sustained workload.
+The analysis takes the logic power from the switching activity of the
+sustained workload. For each SRAM it adds 1.5 mW for a ``fakeram_256x64`` and
+2.5 mW for a ``fakeram_256x128`` (68 mW in the tile) to the internal power
+that the SRAM's typical Liberty view gives at that activity, so the sign-off
+reads 3.9 mW for each bank and 4.9 mW for each K/V SRAM, 165 mW of SRAM power
+in the tile. Both parts rest on typical-only views, so the power and the drop
+are estimates.
+
+==================  ============  ============
+tile                VSS drop      VDD drop
+==================  ============  ============
+1.0                 1.79%         1.53%
+compact             1.81%         1.69%
+==================  ============  ============
+
+The compact figures come from the sign-off run of compact-r11. Its worst drop
+is at the north band's corners (VSS at x = 1.2 um, VDD at x = 158.3 um, both
+about 456 um up), 16 um beyond the last row of feed points, where the
+ingress registers draw their current.
 
 Scan
 ----

@@ -38,3 +38,13 @@ release-r3-slice,final,27.9,0,18.3,0,0,
 release-r3-tile,final,50.6,0,17.8,0,0,
 release-r3-slice-b0,eco,27.9,0,18.3,0,0,
 release-r3-tile-b0,eco,47.5,0,17.3,0,0,
+compact-r1,grt,,,,190,,
+compact-r2,final,44.7,0,14.4,0,0,6369
+compact-r3,grt,,,,1553,,
+compact-r4,final,,,,0,0,6256
+compact-r5,final,,,,0,0,
+compact-r6,final,35.5,0,14.4,0,0,6069
+compact-r7,cts,,,,,,
+compact-r9,final,,,,0,0,5879
+compact-r10,final,,,,0,0,5843
+compact-r11,final,60.4,0,17.0,0,0,5843

@@ -65,3 +65,21 @@ xab_tile-b0,sustained_cycles_at_8_lanes,517
 xab_tile-b0,synth_cells,16086
 xab_tile-b0,timed_endpoints,39576
 xab_tile-b0,wire_length_um,315535
+xab_tile-compact,bench_adder_lanes,8
+xab_tile-compact,bench_conflict_free_block_cycles,512
+xab_tile-compact,bench_sustained_block_cycles,516
+xab_tile-compact,cell_area_um2,5530.72
+xab_tile-compact,conflict_free_cycles_at_8_lanes,512
+xab_tile-compact,core_area_um2,72321.6
+xab_tile-compact,die_area_um2,73656.9
+xab_tile-compact,excepted_endpoints,532
+xab_tile-compact,exceptions,18
+xab_tile-compact,hold_slack_ns,0.017013
+xab_tile-compact,max_delays_ns,13.176
+xab_tile-compact,period_ns,1.176
+xab_tile-compact,power_mw,210.371
+xab_tile-compact,setup_slack_ns,0.060371
+xab_tile-compact,sustained_cycles_at_8_lanes,516
+xab_tile-compact,synth_cells,16149
+xab_tile-compact,timed_endpoints,39544
+xab_tile-compact,wire_length_um,344465

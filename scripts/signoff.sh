@@ -64,9 +64,9 @@ step equiv-b0-tile make -s tile-b0-equiv
 step equiv-b0-tile-fault make -s tile-b0-equiv-fault
 step equiv-compact make -s compact-equiv
 
-# Power and hold reports of the compact tile, to be enabled with their make targets
-# step power-compact make -s compact-power
-# step hold-compact make -s compact-hold
+# Power split and hold buffers by cause of the 1.0 tile and the compact tile
+step power-tile make -s tile-power compact-power power-split-fault
+step hold-tile make -s tile-hold compact-hold hold-groups-fault
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

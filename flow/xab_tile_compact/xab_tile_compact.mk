@@ -81,3 +81,25 @@ ci-compact: $(TILE_NETLIST)
 # Equivalence of the final compact tile against the RTL, with the slices as boxes
 compact-equiv:
 	$(TILE_EQUIV) $(COMPACT_BUILD)/equiv_final $(COMPACT_RESULTS)/6_final.v $(TILE_BUILD)/synth/stages $(TILE_RTL)
+
+# Power split and hold buffers by cause, of the 1.0 tile and the compact tile
+.PHONY: tile-power compact-power tile-hold compact-hold power-split-fault
+tile-power:
+	$(PYTHON) scripts/power_split.py build/signoff/xab_tile build/signoff/xab_slice/report.json
+
+compact-power:
+	$(PYTHON) scripts/power_split.py build/signoff/xab_tile-compact build/signoff/xab_slice/report.json
+
+tile-hold:
+	$(MAKE) --no-print-directory hold-groups HOLD_BUILD=$(CURDIR)/build/hold_groups/xab_tile
+
+compact-hold:
+	$(MAKE) --no-print-directory hold-groups HOLD_RESULTS=$(COMPACT_RESULTS) \
+		HOLD_BUILD=$(CURDIR)/build/hold_groups/xab_tile_compact
+
+# The power split must fail on a report folder without its instance table
+power-split-fault:
+	mkdir -p build/checks/faults/power_split
+	cp build/signoff/xab_tile/report.json build/checks/faults/power_split/
+	$(FAULTS)/expect_failure.sh build/checks/faults/power_split.log "FAIL: cannot read the instance power table" \
+		$(PYTHON) scripts/power_split.py build/checks/faults/power_split build/signoff/xab_slice/report.json
