@@ -64,6 +64,15 @@ against ``signoff/xab_tile-compact.toml``. Its logs go to
 ``xab_tile_compact/`` in ``CHECKS_BUILD``. The bad inputs of
 ``check-faults`` cover these runs too, since they use the same scripts.
 
+Two reports compare the 1.0 tile with the compact tile. ``make tile-power``
+and ``make compact-power`` split the power of the sign-off's report into SRAMs,
+clock trees, registers and logic, and the top's hold buffers, and fail if the
+parts do not add up to the report's total. ``make tile-hold`` and ``make
+compact-hold`` trace each hold buffer of the routed top to the endpoints it
+pads and count it by cause and by the stage that added it. ``make
+power-split-fault`` and ``make hold-groups-fault`` give each a missing input,
+on which it must fail.
+
 What each check measures
 ------------------------
 

@@ -1,5 +1,43 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 keeps both revisions of 1.0 as released and adds the compact
+tile, a third layout of the A0 tile on a 160.002 x 460.35 um outline
+(73,657 um2, 6.3% under 1.0's 78,599 um2). The compact tile has the A0 RTL
+(freeze 0af53f8), the A0 netlist and the signed-off A0 slice, placed four
+times, and the pins, modes and clocks of 1.0. Only the top is laid out again,
+in its own build folder and with its own settings (``flow/xab_tile_compact``),
+so no stage of 1.0 is redone for it. B0 is not made from the compact tile.
+
+==============  =====================  ======================================
+layout          configuration          outline
+==============  =====================  ======================================
+1.0 A0 and B0   ``xab_tile``,          165.402 x 475.2 um
+                ``xab_tile-b0``
+compact         ``xab_tile-compact``   160.002 x 460.35 um, goal at most
+                                       74,000 um2
+==============  =====================  ======================================
+
+RELEASE_11_SIGNOFF
+
+Known limits of 1.1, beyond those of 1.0 below:
+
+- The ports keep most of their hold buffers (4,788 against 4,997 in 1.0).
+  The flow repairs hold with both corners loaded and pads the ingress ports
+  to 28 ps of hold slack at worst and 48 ps at the median by sign-off's
+  single-corner timing, against the 15 ps margin it aims at. The slice
+  boundary's 350 buffers are padding of the same kind.
+- The tree builder makes the early clock of the ingress registers only in
+  part: asked for 45 ps at the slow corner, the ingress registers arrive
+  6 ps before the mean of all registers at the fast corner.
+- The compact tile's drop is 1.81% against the top's 2%, with its worst
+  points at the corners of the 13.2 um north band.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the tile ships two revisions. A0 is the signed-off design,
 built from RTL to GDS by ``make signoff``. B0 is a metal-only respin of the
@@ -8,7 +46,7 @@ the PAD_DROP status bit. Both revisions have the same outline, pins, cells
 and placement, and every layer below M1 is the same.
 
 Revisions
----------
+~~~~~~~~~
 
 ==========  ==============================================================
 revision    contents
@@ -29,7 +67,7 @@ later younger beats a few cycles later than A0 while an old beat waits. No
 drained sum changes.
 
 Sign-off
---------
+~~~~~~~~
 
 Release 1.0 is commit e8362b6. One ``make signoff SIGNOFF_RELEASE=1`` from a
 clean checkout of that commit rebuilt both revisions of both levels and ran
@@ -54,7 +92,7 @@ b148432 (``runs/release-r2-signoff.rst``) failed the B0 tile on a port
 buffer, which the tile's ECO script now places. ``signoff/pending`` is empty.
 
 ECO scripts and results
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 =====================  ============================  ============================
 item                   slice                         tile
@@ -77,7 +115,7 @@ names outside the spares, and it reports a difference on a copy with one
 gate of change 2 inverted (``make tile-b0-equiv-fault``).
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Slack, power and IR drop that involve an SRAM rest on the kit's
   typical-only SRAM views and are estimates.
