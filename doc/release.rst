@@ -21,7 +21,11 @@ compact         ``xab_tile-compact``   160.002 x 460.35 um, goal at most
                                        74,000 um2
 ==============  =====================  ======================================
 
-RELEASE_11_SIGNOFF
+The compact tile passed the whole sign-off of ``xab_tile-compact`` in run
+compact-r11 (29 checks, ``runs/compact-outline-runs.rst``), with every own
+check, its equivalence proof and its hand-off views. Release 1.1 is declared
+once one ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout passes all
+five configurations.
 
 Known limits of 1.1, beyond those of 1.0 below:
 
