@@ -21,11 +21,25 @@ compact         ``xab_tile-compact``   160.002 x 460.35 um, goal at most
                                        74,000 um2
 ==============  =====================  ======================================
 
-The compact tile passed the whole sign-off of ``xab_tile-compact`` in run
-compact-r11 (29 checks, ``runs/compact-outline-runs.rst``), with every own
-check, its equivalence proof and its hand-off views. Release 1.1 is declared
-once one ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout passes all
-five configurations.
+Release 1.1 is commit 6463741. One ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of that commit, with an empty build folder, rebuilt and signed
+off all five configurations with the release bars, and every step passed
+(``runs/release-r4-signoff.rst``):
+
+=========  ====================  =====================================  =======================
+layout     configuration         sign-off run                           result
+=========  ====================  =====================================  =======================
+A0         ``xab_slice``         release run, commit 6463741            SIGNOFF PASS, 29 checks
+A0         ``xab_tile``          release run, commit 6463741            SIGNOFF PASS, 30 checks
+B0         ``xab_slice-b0``      release run, commit 6463741            SIGNOFF PASS, 30 checks
+B0         ``xab_tile-b0``       release run, commit 6463741            SIGNOFF PASS, 31 checks
+compact    ``xab_tile-compact``  release run, commit 6463741            SIGNOFF PASS, 30 checks
+=========  ====================  =====================================  =======================
+
+The 1.0 figures equal those of release 1.0. The compact tile reads setup
++60.4 ps, hold +17.0 ps, a drop of 1.81% and 37,943 placed top cells, and its
+own checks, equivalence proof and hand-off views pass. ``signoff/pending`` is
+empty.
 
 Known limits of 1.1, beyond those of 1.0 below:
 

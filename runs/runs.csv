@@ -48,3 +48,8 @@ compact-r7,cts,,,,,,
 compact-r9,final,,,,0,0,5879
 compact-r10,final,,,,0,0,5843
 compact-r11,final,60.4,0,17.0,0,0,5843
+release-r4-slice,final,27.9,0,18.3,0,0,
+release-r4-tile,final,50.6,0,17.8,0,0,
+release-r4-slice-b0,eco,27.9,0,18.3,0,0,
+release-r4-tile-b0,eco,47.5,0,17.3,0,0,
+release-r4-compact,final,60.4,0,17.0,0,0,
