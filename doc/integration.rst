@@ -100,7 +100,10 @@ a SPEF that lacks most nets) and passes only if each check fails.
 The views of record were built by ``make handoff`` and ``make handoff-b0``
 in the checkout of the release run, commit e8362b6, from the databases that
 the run made (``runs/release-r3-signoff.rst``). All 24 read-back checks
-passed, and the run took 2 minutes.
+passed, and the run took 2 minutes. The compact tile's views of record were
+built by ``make handoff-compact`` in the checkout of the 1.1 release run,
+commit 6463741, from its databases (``runs/release-r4-signoff.rst``), and
+every read-back check passed.
 
 ========  ==============  =====================  ========  ==================================
 revision  level           database               commit    run
@@ -109,6 +112,8 @@ A0        ``xab_slice``   final slice layout     e8362b6   release run, ``make h
 A0        ``xab_tile``    final tile layout      e8362b6   release run, ``make handoff``
 B0        ``xab_slice``   slice ECO              e8362b6   release run, ``make handoff-b0``
 B0        ``xab_tile``    tile ECO               e8362b6   release run, ``make handoff-b0``
+compact   ``xab_slice``   final slice layout     6463741   1.1 release run, ``make handoff-compact``
+compact   ``xab_tile``    final compact layout   6463741   1.1 release run, ``make handoff-compact``
 ========  ==============  =====================  ========  ==================================
 
 The A0 layouts of the release run equal those of the A0 run of record
@@ -285,7 +290,7 @@ where they are.
 The compact tile
 ----------------
 
-Release 1.1 adds a compact layout of the same tile: the same RTL, netlist,
+Release 1.1 (commit 6463741) adds a compact layout of the same tile: the same RTL, netlist,
 ports and slices, on a smaller outline. Its views are built by ``make
 handoff-compact`` into ``build/handoff/compact/`` and read back like those of
 A0. Its sign-off configuration is ``signoff/xab_tile-compact.toml``.
@@ -348,8 +353,8 @@ hold buffers, top                                  1.22 mW      0.92 mW
 tile                                               210.43 mW    210.37 mW
 =================================================  ===========  ===========
 
-The 1.0 figures come from the release run of commit e8362b6 and the compact
-figures from the sign-off run of compact-r11.
+The figures come from the 1.1 release run (commit 6463741), in which the 1.0
+figures equal those of release 1.0.
 
 The SRAM figures rest on the typical-only SRAM views plus the specification's
 figure for each SRAM, and the slices count with the power of their own run, so
