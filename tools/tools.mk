@@ -40,3 +40,11 @@ TILE_B0_EQUIV = tools/equiv/xab_tile_b0.sh
 # Build the compact tile's tree with the ingress registers' pin latency made into skew
 COMPACT_FLOW_TOOL = $(TILE_FLOW_TOOL) \
 	CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -latency_as_skew"
+
+# 1 GHz grade: the same synthesis scripts on the grade's constraints
+SLICE_1GHZ_SYNTH = $(SLICE_SYNTH)
+TILE_1GHZ_SYNTH = $(TILE_SYNTH)
+
+# 1 GHz grade layout
+SLICE_1GHZ_FLOW_TOOL = $(SLICE_FLOW_TOOL)
+TILE_1GHZ_FLOW_TOOL = $(COMPACT_FLOW_TOOL)
