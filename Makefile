@@ -15,7 +15,10 @@ include tools/tools.mk
 include flow/xab_slice/xab_slice.mk
 include flow/xab_tile/xab_tile.mk
 include flow/xab_tile_compact/xab_tile_compact.mk
+include flow/xab_slice_1ghz/xab_slice_1ghz.mk
+include flow/xab_tile_1ghz/xab_tile_1ghz.mk
 include scripts/checks/checks.mk
+include scripts/checks/grade.mk
 include scripts/hold_groups.mk
 include flow/handoff.mk
 include eco/eco.mk

@@ -1,0 +1,1 @@
+# 1 GHz slice build stages

@@ -1,0 +1,1 @@
+# 1 GHz tile build stages
