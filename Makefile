@@ -19,6 +19,7 @@ include flow/xab_slice_1ghz/xab_slice_1ghz.mk
 include flow/xab_tile_1ghz/xab_tile_1ghz.mk
 include scripts/checks/checks.mk
 include scripts/checks/grade.mk
+include scripts/grade/paths.mk
 include scripts/hold_groups.mk
 include flow/handoff.mk
 include eco/eco.mk

@@ -1220,3 +1220,176 @@ register                                                   domain  cleared by
 
 Change 1 awaits the customer's long-encoder workload review and change 2 the
 customer's driver team. Both revisions ship.
+
+1 GHz grade
+-----------
+
+The chip's faster part runs ``clk_core`` at 1.000 ns instead of 1.176 ns. It
+carries the same 32 tiles in the same places, so the 1 GHz grade is a drop-in
+for the compact tile: the same outline (160.002 x 460.35 um), pins, feed points
+and slice outline (35.802 x 338.04 um), with both levels laid out again. The
+function, the pipeline and every other target stay as they are: slice entry to
+write within 8 cycles, read to write L = 5, the issue decided in one cycle from
+flops, every port the same cycle by cycle, the port budgets in picoseconds, SLVT
+at most 28% of each level's cells, slice utilization 56%, spares, and the
+drop shares of 1% and 2%. The grade has its own constraints
+(``constraints/xab_slice_1ghz_func.sdc``, ``constraints/xab_tile_1ghz_func.sdc``),
+flows and sign-off configurations (``xab_slice-1ghz``, ``xab_tile-1ghz``). The
+shift mode is unchanged.
+
+The derivation below starts from the release 1.1 layouts (release run of
+commit 6463741), timed at 1.000 ns with the grade's constraints and the
+sign-off's extracted parasitics by ``make grade-paths`` (``scripts/grade/``).
+
+Timing at 1.000 ns
+~~~~~~~~~~~~~~~~~~
+
+The slice misses by 150 ps at SS (total -23.5 ns), all of it in the adder
+lanes and at the slice's inputs. Each row counts the endpoints whose worst path
+belongs to the group:
+
+==========================  ========  ========  ==========
+group                       failing   WNS (ps)  TNS (ps)
+==========================  ========  ========  ==========
+bank read into the adder    141       -149.7    -14,165
+read slot into the adder    71        -115.6    -5,721
+adder second stage          33        -141.9    -2,791
+adder third stage           13        -69.8     -212
+bank read into the drain    10        -50.1     -289
+slice boundary              33        -20.0     -273
+pack into write data        0         +0.3
+scheduler decision          0         +7.9
+queue and window            0         +14.4
+other lane and drain logic  0         +54.8
+==========================  ========  ========  ==========
+
+The bank's clock-to-output is 240 ps at SS with the 10% derate of its typical
+view, and the first adder stage (unpack, compare, align) follows it in the same
+cycle. The bank's clock pin hangs on a buffer beside the nearest leaf, so it
+arrives about 346 ps after the source, up to 70 ps after the flops it feeds.
+The second stage adds 28 bits and counts leading zeros, the third normalizes
+and rounds, and both are built from ripple full adders in RVT. Paths into
+the banks (address and write data) keep 465 ps at 1.000 ns.
+
+The compact top misses by 116 ps (total -1.3 ns), at its ports:
+
+==========================  ========  ========  ==========
+group                       failing   WNS (ps)  TNS (ps)
+==========================  ========  ========  ==========
+ports                       43        -115.6    -1,269
+slice boundary              2         -16.4     -31
+top logic                   2         -10.8     -11
+==========================  ========  ========  ==========
+
+The worst port paths are ``rst_fabric_n`` into the first stage of its core
+synchronizer (-115.6 ps), ``drn_tready`` into the drain FIFO counts and gate
+enables (-112.4 ps), ``bc_ready`` into the broadcast gate enables (-90.3 ps),
+and the core reset synchronizer into the ``ing_ready`` and ``bc_valid``
+outputs (-49.4 and -23.3 ps). The port budgets are fixed in picoseconds, so
+each input has 130 to 176 ps less inside the tile than at 850 MHz. The reset
+path is bounded to one core period after the AHB-Lite input delay of 900 ps,
+which leaves 100 ps for the wire from the west pin. Flat timing of the tile
+with the four slices reads the same two figures (-150.8 ps inside the slices,
+-110.6 ps at the top).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+The release 1.1 slice has 789 SLVT cells of 20,703 placed (4%), the compact top
+none. At 28% a slice may have 5,797 and the top 10,624. To see what the
+threshold alone buys, ``make grade-paths`` swaps every RVT or LVT cell of a
+failing path to its SLVT twin, round by round, without sizing or moving a cell:
+
+============  ==============  ==============  ==============
+level         cells swapped   WNS (ps)        TNS (ps)
+============  ==============  ==============  ==============
+slice         2,000 (9.7%)    -150 to -51     -23,450 to -667
+compact top   198 (0.5%)      -116 to -103    -1,311 to -132
+============  ==============  ==============  ==============
+
+What is left in the slice is the bank read into the adder (44 endpoints, -51.2
+ps) and five read slot paths (-21.2 ps), and at the top the reset path and one
+other port path. SLVT cells keep the footprint of their RVT and LVT twins, so
+the swap costs no area, which matters because the slice is at 56.6% of a band
+that ends at 57%.
+
+What each group needs
+~~~~~~~~~~~~~~~~~~~~~
+
+==========================  =====================================================
+group                       fix
+==========================  =====================================================
+bank read into the adder    clock skew: hang each bank's clock two levels above
+                            its leaf, about 100 ps earlier, out of the 465 ps
+                            that the bank inputs have to spare; then SLVT
+read slot into the adder    SLVT and sizing
+adder second stage          SLVT and sizing
+adder third stage           SLVT
+bank read into the drain    the earlier bank clock
+ports                       SLVT and sizing, and registers placed at their pins
+rst_fabric_n                placement: the synchronizer's first stage at the
+                            west pin
+slice boundary, top logic   SLVT
+==========================  =====================================================
+
+No group needs a change of logic between register stages, so the RTL is A0's
+and both levels are synthesized again from it for the 1.000 ns clock.
+
+The scheduler decision keeps 7.9 ps at 1.000 ns in the release 1.1 slice.
+Change 1 of the respin needs about 120 ps there (*Metal-only respin B0*), so
+it would not fit a slice of this grade by a metal-only ECO unless the layout
+gains over 110 ps on those paths. No B0 of the grade is made.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The bench runs the sustained workload at the sign-off's period, so the power
+scales with the clock except for the 68 mW that the analysis adds for the
+SRAMs. The compact tile read 210.4 mW at 850 MHz, with 1.0 mW of leakage at the
+typical corner. At 1.0 GHz the rest grows by 1.176, to about 235 mW. An SLVT
+cell leaks about 10 nW at the typical corner (``NAND2x1``, against 1 nW in LVT
+and 0.1 nW in RVT), so 8,000 SLVT cells in the tile add under 0.1 mW. These
+figures rest on the typical-only SRAM views and are estimates.
+
+The drop follows the current. The compact top's 1.81% (VSS) and 1.69% (VDD)
+become about 2.03% and 1.89%, so VSS would pass the top's 2%. The worst drop is
+at the north band's corners, 16 um beyond the last row of feed points, where
+the ingress registers and their port hold buffers draw current. The grade
+keeps the feed points and strengthens the grid between them and the north band
+corners, and the layout's analysis must read at most 1.9% on each rail before
+sign-off. The slice read 0.31% of its 1%, which leaves room at 1.0 GHz.
+
+Hold
+~~~~
+
+Faster cells cost hold only where a short path runs through them. With the
+cells of the SLVT swap above, the slice's worst hold slack at FF stays 18.3 ps,
+with no endpoint under the 15 ps margin, because the swapped cells sit on long
+paths. At the top the worst port hold slack falls from 18.6 to 16.0 ps.
+An earlier bank clock widens the hold margin at the bank inputs. The grade
+keeps the 15 ps repair margin and the 8 ps uncertainty, and removes the
+padding that release 1.1 lists: the ports are repaired against the fast
+corner's own clock arrivals, and the early clock of the ingress registers is
+built where the tree builder left it out.
+
+Port budgets and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, so the
+depth of the tree, about 540 ps at SS in the compact top, does not come out of
+them. What remains inside the tile for an input is the period less the budget,
+the 35 ps uncertainty and the setup time:
+
+==========================  ========  ================  ================
+interface                   budget    inside at 850     inside at 1,000
+                            (ps)      MHz (ps)          MHz (ps)
+==========================  ========  ================  ================
+ingress                     600       541               365
+K/V load, drain             470       671               495
+broadcast                   530       611               435
+AHB-Lite (``clk_fabric``)   900       1,065             1,065
+==========================  ========  ================  ================
+
+The slice's ports take the same shares of the period as before (50% each side
+for the ``in_`` ports, 40% inside the slice for the far ports, 70% for the
+reset, 40% for scan).
