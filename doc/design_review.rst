@@ -7,7 +7,9 @@ reported faults that they could show. R1 to R9 come from that review. S1 to S5
 come from a second review of the control sequencing, the crossings and the B0
 changes. C1 to C6 come from a review of the built design at closure, and P1 to P7 from
 a review of the compact outline of release 1.1 against the requirements and
-the first routed compact layout (run compact-r2). Each fix is written into the
+the first routed compact layout (run compact-r2). G1 to G10 come from a review of
+the derivation of the 1 GHz grade (*1 GHz grade*) against the requirements and
+the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
 *Specification of the tile*, in the section named in the table. No requirement was eased.
 
 .. list-table::
@@ -281,6 +283,79 @@ the first routed compact layout (run compact-r2). Each fix is written into the
      - low
      - Corrected in Width, Height and Power grid.
      - None needed.
+   * - G1
+     - Placing the ``rst_fabric_n`` synchronizer at the west pin cannot close
+       its path: the 900 ps AHB-Lite input delay, 112 ps of fabric tree
+       latency and 30 ps of setup leave -42 ps of one core period before any
+       wire. It fails at FF too (-21.3 ps).
+     - high
+     - The grade bounds this crossing to the AHB-Lite budget plus one core
+       period (1,900 ps from the fabric edge), with its reason in
+       ``constraints/xab_tile_1ghz_func.sdc``.
+     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF.
+   * - G2
+     - Hanging each bank clock two levels above its leaf gains 35 to 60 ps,
+       not 100, because the bank's own buffer (55 ps) stays. The bank-read
+       group would end at +9 to -16 ps after the SLVT swap.
+     - high
+     - The bank clock pins must arrive by about 280 ps at SS, driven from
+       level 4 or 5 of the tree; the bank inputs keep hundreds of ps.
+     - Sign-off ``slack`` of ``xab_slice-1ghz``; the slice runs in the
+       grade's slice run record.
+   * - G3
+     - The port table counted neither the setup time nor the 72 ps that the
+       5% derate takes on a 540 ps tree between a late reference register and
+       early capturing registers: ingress leaves 273 ps, not 365.
+     - medium
+     - Port budgets and the clock tree gives the measured time left for the
+       worst input of each interface.
+     - Sign-off ``slack`` and port skew of ``xab_tile-1ghz``.
+   * - G4
+     - Four port path figures were wrong (``ing_ready`` -109.4 ps, not -49.4;
+       ``bc_valid`` -83.2, not -23.3).
+     - medium
+     - Corrected in Timing at 1.000 ns.
+     - ``make grade-paths``.
+   * - G5
+     - The scheduler decision keeps 7.9 ps at 1.000 ns, 112 ps short of what
+       the respin's change 1 needs to fit by a metal-only ECO.
+     - medium
+     - No B0 of the grade is made and the grade carries A0's function, so the
+       paths are held to the period and their slack is reported; the release
+       notes say that change 1 would not fit the grade as a metal-only ECO
+       unless that slack reaches about 120 ps.
+     - The grade's scheduler check (``make checks-1ghz``) reports the slack.
+   * - G6
+     - No area budget for sizing and the new synthesis: the slice has about
+       24 um2 left below 57%.
+     - medium
+     - Threshold voltage gives the headroom, and the utilization check holds
+       the final layout to 55% to 57%.
+     - ``make checks-1ghz`` (utilization of the 1 GHz slice).
+   * - G7
+     - The pack stage into write data has +0.3 ps and no fix was listed.
+     - medium
+     - Listed under SLVT.
+     - Sign-off ``slack`` of ``xab_slice-1ghz``.
+   * - G8
+     - SLVT arithmetic: the slice's ceiling is 5,796, and after the swap the
+       slice holds 2,789 SLVT cells (13.5%), not 9.7%.
+     - low
+     - Corrected in Threshold voltage.
+     - ``make checks-1ghz`` (SLVT share at both levels).
+   * - G9
+     - The drop at the north corners scales with the clock, not with the
+       tile's power, and could reach 2.13% (VSS) and 1.99% (VDD), so both
+       rails need the grid change.
+     - low
+     - Power and drop gives both bounds and asks for more grid on both rails.
+     - Sign-off ``ir`` of ``xab_tile-1ghz``.
+   * - G10
+     - The flat figures (-150.8 and -110.6 ps) differ from the block figures
+       (-149.7 and -115.6 ps) without a word on why.
+     - low
+     - The flat figures are marked as timed on the flow's own parasitics.
+     - The grade's flat timing (``make checks-1ghz``).
 
 Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
 agree that QN is the inverse of the selected input, so the chains invert as

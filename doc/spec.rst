@@ -1283,35 +1283,41 @@ top logic                   2         -10.8     -11
 
 The worst port paths are ``rst_fabric_n`` into the first stage of its core
 synchronizer (-115.6 ps), ``drn_tready`` into the drain FIFO counts and gate
-enables (-112.4 ps), ``bc_ready`` into the broadcast gate enables (-90.3 ps),
-and the core reset synchronizer into the ``ing_ready`` and ``bc_valid``
-outputs (-49.4 and -23.3 ps). The port budgets are fixed in picoseconds, so
-each input has 130 to 176 ps less inside the tile than at 850 MHz. The reset
-path is bounded to one core period after the AHB-Lite input delay of 900 ps,
-which leaves 100 ps for the wire from the west pin. Flat timing of the tile
-with the four slices reads the same two figures (-150.8 ps inside the slices,
--110.6 ps at the top).
+enables (-111.4 ps), the core reset synchronizer into ``ing_ready``
+(-109.4 ps, through four hold buffers), ``bc_ready`` into the broadcast gate
+enables (-89.3 ps) and the reset synchronizer into ``bc_valid`` (-83.2 ps).
+The port budgets are fixed in picoseconds, so every ``clk_core`` input has
+176 ps less inside the tile than at 850 MHz, and the AHB-Lite ports lose
+nothing. The reset path was bounded to one core period from the fabric clock's
+edge, and the AHB-Lite input delay of 900 ps, the fabric tree's mean latency
+(112 ps) and the setup time (30 ps) leave it -42 ps before any wire, so
+placement cannot close it. It also fails at FF (-21.3 ps). Flat timing of the
+tile with the four slices, on the flow's own parasitics, reads -150.8 ps inside
+the slices and -110.6 ps at the top.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 The release 1.1 slice has 789 SLVT cells of 20,703 placed (4%), the compact top
-none. At 28% a slice may have 5,797 and the top 10,624. To see what the
+none. At 28% a slice may have 5,796 and the top 10,624. To see what the
 threshold alone buys, ``make grade-paths`` swaps every RVT or LVT cell of a
 failing path to its SLVT twin, round by round, without sizing or moving a cell:
 
 ============  ==============  ==============  ==============
 level         cells swapped   WNS (ps)        TNS (ps)
 ============  ==============  ==============  ==============
-slice         2,000 (9.7%)    -150 to -51     -23,450 to -667
+slice         2,000           -150 to -51     -23,450 to -667
 compact top   198 (0.5%)      -116 to -103    -1,311 to -132
 ============  ==============  ==============  ==============
 
 What is left in the slice is the bank read into the adder (44 endpoints, -51.2
 ps) and five read slot paths (-21.2 ps), and at the top the reset path and one
-other port path. SLVT cells keep the footprint of their RVT and LVT twins, so
-the swap costs no area, which matters because the slice is at 56.6% of a band
-that ends at 57%.
+other port path. The slice then holds 2,789 SLVT cells, 13.5% of its
+cells. SLVT cells keep the footprint of their RVT and LVT twins, so
+the swap costs no area. That matters because the slice is at 56.6% of a band
+that ends at 57%: sizing and the new synthesis may add at most about 24 um2 of
+cells (3,485 of 6,155 um2 today, 3,508 at 57%), and the grade's utilization
+check holds the final layout to the band.
 
 What each group needs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1319,26 +1325,35 @@ What each group needs
 ==========================  =====================================================
 group                       fix
 ==========================  =====================================================
-bank read into the adder    clock skew: hang each bank's clock two levels above
-                            its leaf, about 100 ps earlier, out of the 465 ps
-                            that the bank inputs have to spare; then SLVT
+bank read into the adder    clock skew: the bank clock pins must arrive by about
+                            280 ps at SS (346 ps today), out of the 465 ps that
+                            the bank inputs have to spare. Hanging a bank two
+                            levels above its leaf gains only 35 to 60 ps,
+                            because its own buffer (55 ps) stays, so the pins
+                            are driven from level 4 or 5 of the tree. Then SLVT.
 read slot into the adder    SLVT and sizing
 adder second stage          SLVT and sizing
 adder third stage           SLVT
+pack into write data        SLVT where it has under 15 ps
 bank read into the drain    the earlier bank clock
-ports                       SLVT and sizing, and registers placed at their pins
-rst_fabric_n                placement: the synchronizer's first stage at the
-                            west pin
-slice boundary, top logic   SLVT
+slice boundary              SLVT
+ports                       SLVT and sizing, and registers placed at their pins;
+                            the ``drn_tready`` tail keeps its hold buffers
+rst_fabric_n                a bound of the AHB-Lite budget plus one core period
+                            (1,900 ps) from the fabric clock's edge, with its
+                            reason in the constraints
+top logic                   SLVT
 ==========================  =====================================================
 
 No group needs a change of logic between register stages, so the RTL is A0's
 and both levels are synthesized again from it for the 1.000 ns clock.
 
-The scheduler decision keeps 7.9 ps at 1.000 ns in the release 1.1 slice.
-Change 1 of the respin needs about 120 ps there (*Metal-only respin B0*), so
-it would not fit a slice of this grade by a metal-only ECO unless the layout
-gains over 110 ps on those paths. No B0 of the grade is made.
+The scheduler decision keeps 7.9 ps at 1.000 ns in the release 1.1 slice
+(``u_sched.flight_group[4]`` into ``bank_address[14]``). Change 1 of the
+respin needs about 120 ps there (*Metal-only respin B0*), so it would fit a
+slice of this grade by a metal-only ECO only if the layout gained 112 ps on
+those paths. The grade carries A0's function and no B0 of it is made, so the
+grade holds these paths to the period alone and reports their slack.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1352,7 +1367,9 @@ and 0.1 nW in RVT), so 8,000 SLVT cells in the tile add under 0.1 mW. These
 figures rest on the typical-only SRAM views and are estimates.
 
 The drop follows the current. The compact top's 1.81% (VSS) and 1.69% (VDD)
-become about 2.03% and 1.89%, so VSS would pass the top's 2%. The worst drop is
+become about 2.02% and 1.89% if the drop scales with the tile's power, and
+2.13% and 1.99% if it scales with the clock, as the north band's own logic
+does, so both rails need more grid. The worst drop is
 at the north band's corners, 16 um beyond the last row of feed points, where
 the ingress registers and their port hold buffers draw current. The grade
 keeps the feed points and strengthens the grid between them and the north band
@@ -1375,20 +1392,27 @@ built where the tree builder left it out.
 Port budgets and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the registers, so the
-depth of the tree, about 540 ps at SS in the compact top, does not come out of
-them. What remains inside the tile for an input is the period less the budget,
-the 35 ps uncertainty and the setup time:
+The port budgets count from the mean clock arrival at the registers, but the
+reference register of the compact top arrives late (574 ps at SS) and the
+capturing registers early (about 502 ps), with no common path to credit, so
+the 5% derate on a tree about 540 ps deep takes about 72 ps from each input.
+What is left inside the tile for the worst input of each interface, measured
+at 1.000 ns on the release 1.1 layout after the budget, the 35 ps uncertainty,
+that skew and the capturing pin's setup time:
 
-==========================  ========  ================  ================
-interface                   budget    inside at 850     inside at 1,000
-                            (ps)      MHz (ps)          MHz (ps)
-==========================  ========  ================  ================
-ingress                     600       541               365
-K/V load, drain             470       671               495
-broadcast                   530       611               435
-AHB-Lite (``clk_fabric``)   900       1,065             1,065
-==========================  ========  ================  ================
+=========================  ========  ===========  =========================
+interface                  budget    left (ps)    path
+                           (ps)
+=========================  ========  ===========  =========================
+ingress                    600       273          ``ing_data[297]``
+K/V load                   470       400          ``kvl_tdata[118]``
+drain                      470       392          ``drn_tready``
+broadcast                  530       240          ``bc_ready`` into a clock
+                                                  gate (47.7 ps setup)
+=========================  ========  ===========  =========================
+
+Each had 176 ps more at 850 MHz. The AHB-Lite ports keep their 2.000 ns
+period.
 
 The slice's ports take the same shares of the period as before (50% each side
 for the ``in_`` ports, 40% inside the slice for the far ports, 70% for the
