@@ -31,9 +31,14 @@ set corner [setting HOLD_CORNER FF]
 set design_def [readable [setting HOLD_DEF]]
 set spef [readable [setting HOLD_SPEF]]
 set sdc [readable [setting HOLD_SDC]]
+set macros [setting HOLD_MACROS fakeram_256x128]
+
+# A slice's own layout has no slice views to read
 set slice_views [setting HOLD_SLICE_VIEWS]
-set slice_lib [readable $slice_views/xab_slice_[dict get {FF fast SS slow TT typical} $corner].lib]
-set slice_lef [readable $slice_views/xab_slice.lef]
+if {$slice_views ne "none"} {
+  set slice_lib [readable $slice_views/xab_slice_[dict get {FF fast SS slow TT typical} $corner].lib]
+  set slice_lef [readable $slice_views/xab_slice.lef]
+}
 set min_buffers [setting HOLD_MIN_BUFFERS 1]
 set worst_count [setting HOLD_WORST_PATHS 3]
 set margin [setting HOLD_MARGIN 15]
@@ -59,15 +64,23 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [readable [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]]
   }
 }
-read_liberty [readable $platform/lib/NLDM/fakeram_256x128.lib]
-read_liberty $slice_lib
+foreach macro $macros {
+  read_liberty [readable $platform/lib/NLDM/$macro.lib]
+}
+if {$slice_views ne "none"} {
+  read_liberty $slice_lib
+}
 
 read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
-read_lef [readable $platform/lef/fakeram_256x128.lef]
-read_lef $slice_lef
+foreach macro $macros {
+  read_lef [readable $platform/lef/$macro.lef]
+}
+if {$slice_views ne "none"} {
+  read_lef $slice_lef
+}
 puts "database $design_def"
 read_def $design_def
 
