@@ -14,6 +14,21 @@ xab_slice,setup_slack_ns,0.027875
 xab_slice,synth_cells,15560
 xab_slice,timed_endpoints,21374
 xab_slice,wire_length_um,198842
+xab_slice-1ghz,bench_adder_lanes,8
+xab_slice-1ghz,bench_conflict_free_block_cycles,512
+xab_slice-1ghz,bench_sustained_block_cycles,512
+xab_slice-1ghz,cell_area_um2,3345.1
+xab_slice-1ghz,core_area_um2,5968.24
+xab_slice-1ghz,die_area_um2,12102.5
+xab_slice-1ghz,excepted_endpoints,0
+xab_slice-1ghz,exceptions,5
+xab_slice-1ghz,hold_slack_ns,0.019351
+xab_slice-1ghz,period_ns,1
+xab_slice-1ghz,power_mw,44.0478
+xab_slice-1ghz,setup_slack_ns,0.061584
+xab_slice-1ghz,synth_cells,15794
+xab_slice-1ghz,timed_endpoints,21374
+xab_slice-1ghz,wire_length_um,199837
 xab_slice-b0,bench_adder_lanes,8
 xab_slice-b0,bench_conflict_free_block_cycles,512
 xab_slice-b0,bench_sustained_block_cycles,517
