@@ -4,13 +4,14 @@ HOLD_RESULTS ?= $(TILE_RESULTS)
 HOLD_VIEWS ?= $(SLICE_VIEWS)
 HOLD_BUILD ?= $(CURDIR)/build/hold_groups
 HOLD_LOG ?= $(HOLD_BUILD)/hold_groups.log
+HOLD_LAYOUT_SDC ?= $(CURDIR)/flow/xab_tile/layout.sdc
 
 # Stages in flow order; a buffer counts to the first that holds it
 HOLD_STAGE_DEFS = placement $(HOLD_RESULTS)/3_place.def tree $(HOLD_RESULTS)/4_cts.def \
 	global_route $(HOLD_BUILD)/5_1_grt.def detailed_route $(HOLD_RESULTS)/6_final.def
 
 hold_groups = env FLOW_HOME=$(FLOW_HOME) TILE_CONSTRAINTS=$(CURDIR)/constraints HOLD_CORNER=FF \
-	HOLD_DEF=$(HOLD_RESULTS)/6_final.def HOLD_SPEF=$(1) HOLD_SDC=$(CURDIR)/flow/xab_tile/layout.sdc \
+	HOLD_DEF=$(HOLD_RESULTS)/6_final.def HOLD_SPEF=$(1) HOLD_SDC=$(HOLD_LAYOUT_SDC) \
 	HOLD_SLICE_VIEWS=$(HOLD_VIEWS) HOLD_MIN_BUFFERS=$(2) HOLD_STAGES="$(HOLD_STAGE_DEFS)" \
 	openroad -no_init -exit -threads 4 scripts/hold_groups.tcl
 

@@ -1,13 +1,23 @@
 # Placed tile: timing, channels, utilization and pin sides
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R}VT_SS_nldm_2*.lib*] {
-  read_liberty $lib
+set thresholds {L R}
+if {[info exists ::env(TILE_REPORT_THRESHOLDS)]} {
+  set thresholds $::env(TILE_REPORT_THRESHOLDS)
+}
+foreach vt $thresholds {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2*.lib*] {
+    read_liberty $lib
+  }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $::env(SLICE_VIEWS)/xab_slice_slow.lib
 read_db $::env(LAYOUT_DB)
-read_sdc $::env(TILE_CONSTRAINTS)/xab_tile_func.sdc
+set func_sdc xab_tile_func.sdc
+if {[info exists ::env(TILE_FUNC_SDC)]} {
+  set func_sdc $::env(TILE_FUNC_SDC)
+}
+read_sdc $::env(TILE_CONSTRAINTS)/$func_sdc
 source [file dirname [info script]]/slice_latency.tcl
 source $platform/setRC.tcl
 estimate_parasitics -placement
