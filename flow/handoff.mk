@@ -123,3 +123,17 @@ handoff-b0:
 handoff-compact:
 	$(MAKE) --no-print-directory handoff HANDOFF_REV=compact \
 		HANDOFF_SLICE_DB=$(SLICE_RESULTS) HANDOFF_TILE_DB=$(COMPACT_RESULTS)
+
+# The 1 GHz grade's views of both levels. The sessions take each mode's constraints by the
+# release file names, so the grade's function constraints are copied in under those names.
+HANDOFF_1GHZ_CONSTRAINTS = $(HANDOFF_ROOT)/1ghz/logs/constraints
+
+.PHONY: handoff-1ghz
+handoff-1ghz:
+	rm -rf $(HANDOFF_1GHZ_CONSTRAINTS)
+	mkdir -p $(HANDOFF_1GHZ_CONSTRAINTS)
+	cp constraints/xab_slice_1ghz_func.sdc $(HANDOFF_1GHZ_CONSTRAINTS)/xab_slice_func.sdc
+	cp constraints/xab_tile_1ghz_func.sdc $(HANDOFF_1GHZ_CONSTRAINTS)/xab_tile_func.sdc
+	cp constraints/xab_slice_shift.sdc constraints/xab_tile_shift.sdc $(HANDOFF_1GHZ_CONSTRAINTS)/
+	$(MAKE) --no-print-directory handoff HANDOFF_REV=1ghz HANDOFF_CONSTRAINTS=$(HANDOFF_1GHZ_CONSTRAINTS) \
+		HANDOFF_SLICE_DB=$(SLICE_1GHZ_RESULTS) HANDOFF_TILE_DB=$(TILE_1GHZ_RESULTS)

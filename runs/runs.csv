@@ -41,15 +41,33 @@ release-r3-tile-b0,eco,47.5,0,17.3,0,0,
 compact-r1,grt,,,,190,,
 compact-r2,final,44.7,0,14.4,0,0,6369
 compact-r3,grt,,,,1553,,
-compact-r4,final,,,,0,0,6256
-compact-r5,final,,,,0,0,
+compact-r4,final,not measured,not measured,not measured,0,0,6256
+compact-r5,final,not measured,not measured,not measured,0,0,not measured
 compact-r6,final,35.5,0,14.4,0,0,6069
-compact-r7,cts,,,,,,
-compact-r9,final,,,,0,0,5879
-compact-r10,final,,,,0,0,5843
+compact-r7,cts,not measured,not measured,not measured,not measured,not measured,not measured
+compact-r9,final,not measured,not measured,not measured,0,0,5879
+compact-r10,final,not measured,not measured,not measured,0,0,5843
 compact-r11,final,60.4,0,17.0,0,0,5843
 release-r4-slice,final,27.9,0,18.3,0,0,
 release-r4-tile,final,50.6,0,17.8,0,0,
 release-r4-slice-b0,eco,27.9,0,18.3,0,0,
 release-r4-tile-b0,eco,47.5,0,17.3,0,0,
 release-r4-compact,final,60.4,0,17.0,0,0,
+slice-1g-r1,final,32.1,0,17.4,8,0,3423.2
+slice-1g-r2,final,30.2,0,18.6,not measured,not measured,3372.0
+slice-1g-r3,final,45.7,0,17.8,not measured,not measured,3384.5
+slice-1g-r4,final,17.8,0,18.4,not measured,not measured,3502.7
+slice-1g-r5,final,16.5,0,17.9,7,0,3399.3
+slice-1g-r6,final,61.6,0,19.4,5,0,3417.9
+slice-1g-r7,final,55.7,0,16.9,4,0,3527.3
+tile-1g-r1,tree,-70.1,-1369.6,15.0,not measured,not measured,not measured
+tile-1g-r2,tree,-70.7,-1355.6,14.1,not measured,not measured,not measured
+tile-1g-r3,final,-15.0,-82.0,7.3,0,0,not measured
+tile-1g-r4,final,7.8,0,16.2,0,0,5589.5
+tile-1g-r5,final,27.7,0,16.1,0,0,not measured
+tile-1g-r6,final,20.4,0,11.0,0,0,5616.1
+tile-1g-r7,final,9.1,0,3.4,0,0,5629.9
+tile-1g-r8,final,not measured,not measured,not measured,0,0,not measured
+tile-1g-r11,final,-45.0,-96.0,17.6,0,0,not measured
+tile-1g-r12,eco,not measured,not measured,not measured,0,0,not measured
+tile-1g-r13,final,26.0,0,17.6,0,0,not measured

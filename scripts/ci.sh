@@ -30,6 +30,8 @@ step bench-slice make -s bench-slice
 step flow-slice make -s ci-slice
 step early-tile make -s ci-tile
 step early-compact make -s ci-compact
+step flow-1ghz-slice make -s ci-slice-1ghz
+step early-1ghz-tile make -s ci-tile-1ghz
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

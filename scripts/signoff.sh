@@ -68,6 +68,17 @@ step equiv-compact make -s compact-equiv
 step power-tile make -s tile-power compact-power power-split-fault
 step hold-tile make -s tile-hold compact-hold hold-groups-fault
 
+# 1 GHz grade: the slice and its views, then the tile on them, in the compact outline
+step build-1ghz-slice make -s slice-1ghz-final slice-1ghz-views
+step build-1ghz-tile make -s tile-1ghz-final
+step signoff-1ghz-slice signoff run signoff/xab_slice-1ghz.toml -j "$cores" "${record[@]}"
+step signoff-1ghz-tile signoff run signoff/xab_tile-1ghz.toml -j "$cores" "${record[@]}"
+step own-checks-1ghz make -s -k checks-1ghz
+step four-state-1ghz make -s xcheck-1ghz
+step equiv-1ghz make -s slice-1ghz-equiv tile-1ghz-equiv
+step hold-1ghz make -s tile-1ghz-hold
+step power-1ghz make -s tile-1ghz-power
+
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"
 fi
