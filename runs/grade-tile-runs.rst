@@ -209,7 +209,38 @@ placement. ``scan_reorder.tcl`` takes each chain's head from the order that
 the stitching wrote, which the earlier run had already rewritten, so eight
 top chains lost their scan input (``check-scan-1ghz`` failed). A layout from
 the placement on, as every clean build runs, is not exposed: r14 ran from the
-placement with the r13 scripts, and all 24 chains pass.
+placement with the r13 scripts, and all 24 chains pass. Its whole sign-off
+run gave SIGNOFF PASS (29 checks):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   drop/VDD pass 1.7409 % (at most 2), 12.2 mV at u_kvbuf.u_k0.u_ram (9.448, 63.024)
+   drop/VSS pass 1.894 % (at most 2), 13.3 mV at _22804_ (1.539, 450.9)
+   SIGNOFF PASS xab_tile-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  ==============  ==============
+figure                            compact         tile-1g-r14
+================================  ==============  ==============
+setup at SS / hold at FF, top     +60.4 / +17.0   +10.2 / +17.6 ps
+flat setup SS / hold FF (func)    +25.2 / +17.6   +2.1 / +17.8 ps
+drop VDD / VSS                    1.69 / 1.81%    1.74 / 1.89%
+power                             210.4 mW        234.1 mW
+placed cells, top                 37,943          37,093
+top cell area with taps           5,843 um2       5,734 um2
+SLVT share, top                   0%              3.11%
+spares                            3.24%, 14.5 um  3.28%
+hold buffers                      6,178           5,268
+================================  ==============  ==============
+
+The hold buffers of r14 by group (``make tile-1ghz-hold``): ports 4,159,
+scan 658, SRAM 409, slice boundary 5, crossings 29 and other 8. With the
+references right, the inputs are padded to what sign-off needs, and 1,302 of
+the 1,569 padded port endpoints fail hold without their buffers, most of them
+``kvl_data_q`` registers that capture 40 to 60 ps after the reference at FF
+because they launch into the K/V SRAMs. That is the cause that remains, and
+moving those registers' clock earlier would take hold from the SRAMs' write
+pins (50 ps of hold each).
 
 Runs
 ----
@@ -229,6 +260,7 @@ r8         final     --        --          --        0         0      --
 r11        final     -45.0     -96.0       17.6      0         0      --
 r12        eco       --        --          --        0         0      --
 r13        final     +26.0     0           17.6      0         0      --
+r14        final     +10.2     0           17.6      0         0      5,734
 =========  ========  ========  ==========  ========  ========  =====  ==========
 
 A dash is not measured. TNS of r1 and r2 sums the listed failing endpoints.

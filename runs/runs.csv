@@ -71,3 +71,4 @@ tile-1g-r8,final,not measured,not measured,not measured,0,0,not measured
 tile-1g-r11,final,-45.0,-96.0,17.6,0,0,not measured
 tile-1g-r12,eco,not measured,not measured,not measured,0,0,not measured
 tile-1g-r13,final,26.0,0,17.6,0,0,not measured
+tile-1g-r14,final,10.2,0,17.6,0,0,5734.1
