@@ -35,6 +35,13 @@ target                     what it runs
 ``check-flat-compact``     flat timing of the compact tile, both modes at SS
                            and FF
 ``checks-compact``         the three compact targets above
+``checks-1ghz``            the checks of the 1 GHz grade: utilization, SLVT
+                           share, spares and scheduler paths of its slice,
+                           channels, SLVT share, spares and feed points of its
+                           tile, scan shift (24 chains), flat timing in both
+                           modes at SS and FF
+``xcheck-1ghz``            the four-state and random-start reset runs at
+                           1.000 ns
 =========================  ====================================================
 
 Use ``make -k`` to see every failure in one run. The checks read the final
@@ -72,6 +79,19 @@ compact-hold`` trace each hold buffer of the routed top to the endpoints it
 pads and count it by cause and by the stage that added it. ``make
 power-split-fault`` and ``make hold-groups-fault`` give each a missing input,
 on which it must fail.
+
+The 1 GHz grade's checks (``scripts/checks/grade.mk``) run the same scripts
+on the grade's final views (``build/xab_slice_1ghz``, ``build/xab_tile_1ghz``)
+and constraints. The scheduler paths are held to 0 ps there, since no respin
+of the grade is made, and the slack is reported. The tile's feed points are
+checked against both ``signoff/xab_tile-1ghz.toml`` and the compact tile's
+configuration, since the grade must drop into the compact tile's place. On
+runs slice-1g-r6 and tile-1g-r14 every one of them passes: utilization 55.53%,
+SLVT 11.54% and 3.11%, spares 3.28% at both levels, scheduler +146.5 ps,
+widest channel 3.75 um, 24 chains, flat setup +2.1 / +190.0 ps and hold +40.2
+/ +17.8 ps in func at SS / FF. ``make xcheck-1ghz`` fails its random-start
+``reset_both`` run at exactly 1.000 ns, which ``signoff/pending`` lists with
+its cause.
 
 What each check measures
 ------------------------

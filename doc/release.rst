@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 adds the 1 GHz grade, a drop-in for the compact tile with
+``clk_core`` at 1.000 ns: the same outline (160.002 x 460.35 um), pins, feed
+points and slice outline, the A0 RTL, and both levels synthesized and laid out
+again in their own build folders (``flow/xab_slice_1ghz``,
+``flow/xab_tile_1ghz``), so no released stage is redone for it. No B0 is made
+of the grade. The specification derives the grade in *1 GHz grade*, and
+``doc/design_review.rst`` gives the review findings G1 to G10.
+
+==============  ======================  ======================================
+layout          configuration           sign-off run
+==============  ======================  ======================================
+1 GHz slice     ``xab_slice-1ghz``      slice-1g-r6, SIGNOFF PASS, 28 checks
+1 GHz tile      ``xab_tile-1ghz``       tile-1g-r14, SIGNOFF PASS, 29 checks
+==============  ======================  ======================================
+
+Both whole sign-off runs were made in the working tree on the layouts of
+those runs (commit ba6ba57 holds their scripts and recorded figures), with
+the goals ``period_ns`` at most 1.0 and, at the tile, ``die_area_um2`` at
+most 73,657. Release 1.2 is not declared: it waits for one ``make signoff
+SIGNOFF_RELEASE=1`` from a clean checkout that builds and signs off all
+seven configurations.
+
+Open items and known limits of the grade:
+
+- The random-start ``reset_both`` run of the four-state check fails at exactly
+  1.000 ns (``signoff/pending``). The bench lowers ``rst_core_n`` on a fabric
+  edge, which at the 2:1 clock ratio can fall on a core edge, and its check on
+  that edge reads ``kvl_tready`` before the reset synchronizer's clear in the
+  same time step. All four runs pass at 0.998 and 1.002 ns, and the bench's
+  ``reset_both`` passes at 1.000 ns in the sign-off's simulator. The bench is
+  the locked one and is not changed.
+- The ports keep 4,159 hold buffers. With the port references read on
+  estimated wires they are what the sign-off needs: 1,302 of the 1,569 padded
+  port endpoints fail hold without them, most of them ``kvl_data_q``
+  registers that capture 40 to 60 ps after the reference at FF because they
+  launch into the K/V SRAMs.
+- Flat setup of the tile with its slices is +2.1 ps at SS, the least margin of
+  any check of the grade, because flat timing takes the port budgets from the
+  mean arrival of all registers, slices included, which comes about 60 ps
+  before the top's.
+- The drop is 1.89% (VSS) of the top's 2%, at the north-west corner of the
+  north band. A third M7 pair in each column took it to 1.83% (run
+  tile-1g-r8), but moved the placement and the ingress tree's lead.
+- Power and drop rest on the typical-only SRAM views and are estimates.
+
 Release 1.1
 -----------
 

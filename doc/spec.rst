@@ -1417,3 +1417,53 @@ period.
 The slice's ports take the same shares of the period as before (50% each side
 for the ``in_`` ports, 40% inside the slice for the far ports, 70% for the
 reset, 40% for scan).
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+Both levels were laid out from the grade's own synthesis, and each whole
+sign-off run passed (slice run slice-1g-r6, 28 checks; tile run tile-1g-r14,
+29 checks; ``runs/grade-slice-runs.rst``, ``runs/grade-tile-runs.rst``):
+
+==================================  ==================  ==================
+figure                              slice               top
+==================================  ==================  ==================
+setup at SS, 1.000 ns               +61.6 ps            +10.2 ps
+hold at FF                          +19.4 ps            +17.6 ps
+flat setup at SS / hold at FF       (in the tile)       +2.1 / +17.8 ps
+SLVT share                          11.54%              3.11%
+utilization, channels               55.53%              widest 3.75 um
+spares                              3.28%, 16.5 um      3.28%
+drop, VSS / VDD                     0.31% (850 MHz)     1.89% / 1.74%
+power                               44.0 mW             234.1 mW, tile
+==================================  ==================  ==================
+
+The slice's bank clock pins hang three levels above their leaf and arrive at
+259 to 273 ps at SS, and the bank reads into the adder keep +56.9 ps. The
+scheduler decision keeps +146.5 ps, above the 120 ps that change 1 of the
+respin needs, so that change would fit this slice as a metal-only ECO as far
+as the decision's timing goes. The top's grid adds M7 straps at both side
+edges and a pair over each outer slice, and doubles the M6 width between the
+north band's pairs, on the same feed points.
+
+Hold buffers by group, against release 1.1:
+
+==============  =========  =========  =========  =========
+group           slice 1.1  slice      compact    1 GHz top
+                           1 GHz      top
+==============  =========  =========  =========  =========
+ports           159        233        4,788      4,159
+scan chains     349        411        582        658
+SRAM            1,475      109        382        409
+slice boundary                        350        5
+other           79         29         76         37
+all             2,062      782        6,178      5,268
+==============  =========  =========  =========  =========
+
+The slice's SRAM group fell with the earlier bank clock. At the top, the hold
+repair now reads the port references on estimated wires with both corners
+loaded: read before any wire delay, the reference was a spare flop 70 ps after
+the mean at FF, which padded the outputs and left the inputs short. The slice
+boundary's padding is gone. The ports keep the buffers that the sign-off
+needs, most of them on ``kvl_data_q``, which capture 40 to 60 ps after the
+reference at FF because they launch into the K/V SRAMs.

@@ -12,6 +12,15 @@ and an AHB-Lite register file on its own 500 MHz clock.
 
 <img src="doc/figures/xab_tile_final.png" alt="routed tile, release 1.0" height="400">
 <img src="doc/figures/xab_tile_compact_final.png" alt="routed compact tile, release 1.1" height="388">
+<img src="doc/figures/xab_tile_1ghz_final.png" alt="routed 1 GHz tile" height="388">
+
+The 1 GHz grade (release 1.2, in preparation) lays out the compact tile again
+for a 1.000 ns core clock on the same outline, pins and feed points: both of
+its configurations, `xab_slice-1ghz` and `xab_tile-1ghz`, give SIGNOFF PASS in
+whole sign-off runs, and every own check of the grade passes except one
+four-state reset run (see *1 GHz grade* below). Release 1.2 is not declared
+yet: it waits for one clean-checkout `make signoff SIGNOFF_RELEASE=1` of all
+seven configurations.
 
 Release 1.1 adds a third layout, the compact tile: the same RTL and the same
 signed-off slices on an outline of 160.002 x 460.35 um, 73,657 um2 against
@@ -101,6 +110,47 @@ the typical-only SRAM views and is an estimate:
 | hold buffers, top | 1.22 mW | 0.92 mW |
 | tile | 210.43 mW | 210.37 mW |
 
+## 1 GHz grade (release 1.2, in preparation)
+
+The grade is derived in the specification (*1 GHz grade*): the 1.1 layouts
+timed at 1.000 ns missed by 149.7 ps in the slice's adder lanes and by
+115.6 ps at the top's ports, and the fixes are SLVT on the lane paths, an
+earlier bank clock, placement and one crossing bound, with no change of logic.
+A review of the derivation gave findings G1 to G10 (`doc/design_review.rst`).
+Figures from the whole sign-off runs of runs slice-1g-r6 and tile-1g-r14
+(`runs/grade-slice-runs.rst`, `runs/grade-tile-runs.rst`), made in the
+working tree at commit ba6ba57, whose scripts and recorded figures they are,
+beside the compact tile of the 1.1 release run:
+
+| figure | compact (850 MHz) | 1 GHz grade |
+|---|---|---|
+| `clk_core` period (goal) | 1.176 ns | 1.000 ns (at most 1.0) |
+| setup at SS, slice / top | +27.9 / +60.4 ps | +61.6 / +10.2 ps |
+| hold at FF, slice / top | +18.3 / +17.0 ps | +19.4 / +17.6 ps |
+| flat setup at SS / hold at FF (func) | +25.2 / +17.6 ps | +2.1 / +17.8 ps |
+| static IR drop, top (VSS / VDD) | 1.81% / 1.69% | 1.89% / 1.74% |
+| power at the sustained workload (estimate) | 210.37 mW | 234.13 mW |
+| SLVT, slice / top | 1.95% / 0% | 11.54% / 3.11% |
+| slice utilization | 56.62% | 55.53% |
+| spares, slice / top | 3.17% / 3.24% | 3.28% / 3.28% |
+| hold buffers, slice / top | 2,062 / 6,178 | 782 / 5,268 |
+| top cell area with taps | 5,843 um2 | 5,734 um2 |
+| scheduler decision slack | 160.9 ps | 146.5 ps |
+| sustained / conflict-free block | 516 / 512 cycles | 512 / 512 cycles |
+
+Power split of the grade's tile (`make tile-1ghz-power`), an estimate since
+it rests on the typical-only SRAM views: SRAMs 42.56 mW (K/V buffer) and
+138.87 mW (slice banks), clock trees 2.72 mW (top) and 6.83 mW (slices),
+registers and logic 11.85 mW (top, without hold buffers) and 30.49 mW
+(slices), hold buffers 0.82 mW.
+
+Open in the grade: the random-start `reset_both` run of `make xcheck-1ghz`
+fails at exactly 1.000 ns, where the locked bench's reset edge can fall on a
+core edge and its check races the reset synchronizer's clear in the same time
+step (listed in `signoff/pending`; the run passes at 0.998 and 1.002 ns and in
+the sign-off's own bench). The release run of all seven configurations has not
+been made. Known limits are in `doc/release.rst`.
+
 ## Status
 
 | item | state |
@@ -118,7 +168,9 @@ the typical-only SRAM views and is an estimate:
 | release | 1.0 at commit e8362b6 (four configurations); 1.1 at commit 6463741: `signoff run --release` passes on all five configurations in one clean-checkout run; `signoff/pending` is empty |
 | hand-off views | `make handoff` and `make handoff-b0` build and read back every view of both levels and revisions; the views of record and their runs are listed in `doc/integration.rst` |
 | compact `xab_tile` | SIGNOFF PASS with the release bars in the 1.1 release run (commit 6463741; 30 checks, goal `die_area_um2` 73,657 of at most 74,000); `make checks-compact`, `make compact-equiv` and `make handoff-compact` pass |
-| open | no sign-off item; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
+| 1 GHz `xab_slice-1ghz` | SIGNOFF PASS in a whole run (run slice-1g-r6, 28 checks, scripts of commit ba6ba57), figures recorded; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
+| 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r14, 29 checks, goals period 1.0 ns and die area 73,657 um2), figures recorded; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
+| open | the grade's four-state `reset_both` run at 1.000 ns (`signoff/pending`); release 1.2 waits for its clean-checkout release run; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
 
 ## Building and testing
 
@@ -130,21 +182,22 @@ sign-off: only its SIGNOFF PASS counts.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: reference model tests, bench, coverage and mutants at both levels, the slice flow through global placement with its checks and equivalence, the tile's early sign-off |
-| `make signoff` | rebuilds A0 of both levels from RTL to GDS, B0 by the ECO scripts and the compact tile, runs the sign-off command on all five configurations, and runs the own checks, the queue proof and the equivalence proofs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs the release bars |
+| `make ci` | the test command of CI: reference model tests, bench, coverage and mutants at both levels, the slice flow through global placement with its checks and equivalence, the early sign-off of the tile, the compact tile and both 1 GHz configurations (the grade's slice placed first) |
+| `make signoff` | rebuilds A0 of both levels from RTL to GDS, B0 by the ECO scripts, the compact tile and the 1 GHz grade, runs the sign-off command on all seven configurations, and runs the own checks, the queue proof and the equivalence proofs; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` runs the release bars |
 | `make proof` | the formal proof of the slice queue's occupancy bound (about 6 minutes) |
 | `make model` | the two protocol models (needs Debian's `rumur`), outside CI |
 | `make b0-rtl`, `make b0-tb` | the B0 RTL (A0 with the patches of `eco/rtl`) and the B0 bench on it |
 | `make slice-final`, `make tile-final` | the layout of one level; the stages are in `flow/*/xab_*.mk` |
 | `make compact-final`, `make checks-compact`, `make handoff-compact` | the compact tile's layout, its own checks and its hand-off views |
 | `make tile-power`, `make compact-power`, `make tile-hold`, `make compact-hold` | the power split from the sign-off report and the hold buffers by cause, for 1.0 and the compact tile |
+| `make slice-1ghz-final`, `make tile-1ghz-final`, `make checks-1ghz`, `make handoff-1ghz` | the 1 GHz grade's layouts, own checks and hand-off views; `make grade-paths` times the 1.1 layouts at 1.000 ns |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) from the final databases, each read back; see `doc/integration.rst` |
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports and registers, for verification and integration
-- `doc/release.rst`: releases 1.0 and 1.1, their revisions and layouts, sign-off and known limits
+- `doc/release.rst`: releases 1.0 and 1.1 and the 1 GHz grade of 1.2, their revisions and layouts, sign-off and known limits
 - `doc/integration.rst`: the integrator's guide: placement, pins, clocks and resets, port budgets, power, scan, and the hand-off views
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/verification.rst`: the test plan and its results
