@@ -292,7 +292,8 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
      - The grade bounds this crossing to the AHB-Lite budget plus one core
        period (1,900 ps from the fabric edge), with its reason in
        ``constraints/xab_tile_1ghz_func.sdc``.
-     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF.
+     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF, run tile-1g-r14
+       (setup +10.2 ps, hold +17.6 ps).
    * - G2
      - Hanging each bank clock two levels above its leaf gains 35 to 60 ps,
        not 100, because the bank's own buffer (55 ps) stays. The bank-read
@@ -300,8 +301,9 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
      - high
      - The bank clock pins must arrive by about 280 ps at SS, driven from
        level 4 or 5 of the tree; the bank inputs keep hundreds of ps.
-     - Sign-off ``slack`` of ``xab_slice-1ghz``; the slice runs in the
-       grade's slice run record.
+     - Run slice-1g-r6: bank pins at 259 to 273 ps, three levels above their
+       leaf, bank reads into the adder +56.9 ps; sign-off ``slack`` of
+       ``xab_slice-1ghz``.
    * - G3
      - The port table counted neither the setup time nor the 72 ps that the
        5% derate takes on a 540 ps tree between a late reference register and
@@ -324,7 +326,9 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
        paths are held to the period and their slack is reported; the release
        notes say that change 1 would not fit the grade as a metal-only ECO
        unless that slack reaches about 120 ps.
-     - The grade's scheduler check (``make checks-1ghz``) reports the slack.
+     - The grade's scheduler check (``make checks-1ghz``) reports +146.5 ps on
+       run slice-1g-r6, so change 1 would fit as far as the decision's timing
+       goes.
    * - G6
      - No area budget for sizing and the new synthesis: the slice has about
        24 um2 left below 57%.
