@@ -53,15 +53,22 @@ tile-1ghz-place: tile-1ghz-floorplan
 		SLICE_VIEWS=$(TILE_1GHZ_SLICE_VIEWS) $(LAYOUT_SCRIPT) flow/xab_tile/report_placed.tcl \
 		| tee $(TILE_1GHZ_REPORTS)/3_place_summary.log
 
-# Repair hold in a session of one corner alone: stage, database, corner
-tile_1ghz_hold = HOLD_STAGE=$(1) HOLD_CORNER=$(3) HOLD_IN_DB=$(TILE_1GHZ_RESULTS)/$(2).odb HOLD_OUT_DB=$(TILE_1GHZ_RESULTS)/$(2)_hold.odb \
-	COMMON_FLOW_DIR=$(CURDIR)/flow/common SLICE_VIEWS=$(TILE_1GHZ_SLICE_VIEWS) TILE_CONSTRAINTS=$(CURDIR)/constraints \
-	TILE_LAYOUT_SDC=$(CURDIR)/$(TILE_1GHZ_SDC) HOLD_SLACK_MARGIN=15 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(TILE_1GHZ_FLOW_TOOL) \
-	$(LAYOUT_SCRIPT) flow/xab_tile_1ghz/hold_corner.tcl > $(TILE_1GHZ_BUILD)/logs/asap7/xab_tile/base/$(2)_hold_$(3).log 2>&1 \
-	|| (tail -20 $(TILE_1GHZ_BUILD)/logs/asap7/xab_tile/base/$(2)_hold_$(3).log; exit 1); \
-	grep -E "^worst slack|RSZ-0032|^Hold" $(TILE_1GHZ_BUILD)/logs/asap7/xab_tile/base/$(2)_hold_$(3).log; \
-	mv $(TILE_1GHZ_RESULTS)/$(2)_hold.odb $(TILE_1GHZ_RESULTS)/$(2).odb
+# Repair hold in a session of its own: stage, database, corner. The repaired database keeps its
+# stage's name, so a hash of it marks the repair done, and a rerun of make repairs again only
+# a database that its flow stage has written anew.
+tile_1ghz_hold = if sha1sum --status -c $(TILE_1GHZ_RESULTS)/$(2).hold_sha1 2>/dev/null; then \
+		echo "Hold: $(2) is repaired already"; \
+	else \
+		HOLD_STAGE=$(1) HOLD_CORNER=$(3) HOLD_IN_DB=$(TILE_1GHZ_RESULTS)/$(2).odb HOLD_OUT_DB=$(TILE_1GHZ_RESULTS)/$(2)_hold.odb \
+		COMMON_FLOW_DIR=$(CURDIR)/flow/common SLICE_VIEWS=$(TILE_1GHZ_SLICE_VIEWS) TILE_CONSTRAINTS=$(CURDIR)/constraints \
+		TILE_LAYOUT_SDC=$(CURDIR)/$(TILE_1GHZ_SDC) HOLD_SLACK_MARGIN=15 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" $(TILE_1GHZ_FLOW_TOOL) \
+		$(LAYOUT_SCRIPT) flow/xab_tile_1ghz/hold_corner.tcl > $(TILE_1GHZ_BUILD)/logs/asap7/xab_tile/base/$(2)_hold_$(3).log 2>&1 \
+		|| { tail -20 $(TILE_1GHZ_BUILD)/logs/asap7/xab_tile/base/$(2)_hold_$(3).log; exit 1; }; \
+		grep -E "^worst slack|RSZ-0032|^Hold" $(TILE_1GHZ_BUILD)/logs/asap7/xab_tile/base/$(2)_hold_$(3).log; \
+		mv $(TILE_1GHZ_RESULTS)/$(2)_hold.odb $(TILE_1GHZ_RESULTS)/$(2).odb && \
+		sha1sum $(TILE_1GHZ_RESULTS)/$(2).odb > $(TILE_1GHZ_RESULTS)/$(2).hold_sha1; \
+	fi
 
 tile-1ghz-cts: tile-1ghz-place
 	$(TILE_1GHZ_FLOW) $(TILE_1GHZ_RESULTS)/4_1_cts.odb
