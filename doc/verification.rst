@@ -408,6 +408,21 @@ reset_both     pass    1.2 s
 The four-state run and the three random-start runs of ``tools/sim/xcheck.sh``
 pass on the same RTL and bench.
 
+At the 1 GHz grade's period the sign-off runs the same bench with
+``+period_ns=1.0``. In the whole sign-off runs of ``xab_slice-1ghz`` and
+``xab_tile-1ghz`` all ten runs pass on the RTL and on both netlists, the
+sustained and conflict-free blocks take 512 cycles each, coverage is 100% of
+lines and branches in the slice and 99.5% and 99.6% in the tile, and the
+mutant check kills 100% and 90% (slice) and 90% and 90% (tile) of the draw and
+of its control part, with the survivors of the 850 MHz runs. ``make
+xcheck-1ghz`` runs ``tools/sim/xcheck.sh`` at 1.000 ns: the four-state run and
+the random-start ``reset_core`` and ``reset_fabric`` runs pass, and the
+random-start ``reset_both`` run fails (listed in ``signoff/pending``). That
+run lowers ``rst_core_n`` on a fabric edge, which at the 2:1 ratio of the two
+periods can fall on a core edge, and the bench's check on that core edge then
+reads ``kvl_tready`` before the reset synchronizer's clear in the same time
+step. It passes at 0.998 ns and 1.002 ns.
+
 Mutants
 -------
 
