@@ -414,7 +414,7 @@ At the 1 GHz grade's period the sign-off runs the same bench with
 sustained and conflict-free blocks take 512 cycles each, coverage is 100% of
 lines and branches in the slice and 99.5% and 99.6% in the tile, and the
 mutant check kills 100% and 90% (slice) and 90% and 90% (tile) of the draw and
-of its control part, with the survivors of the 850 MHz runs. ``make
+of its control part, the same shares as at 850 MHz. ``make
 xcheck-1ghz`` runs ``tools/sim/xcheck.sh`` at 1.000 ns: the four-state run and
 the random-start ``reset_core`` and ``reset_fabric`` runs pass, and the
 random-start ``reset_both`` run fails (listed in ``signoff/pending``). That
