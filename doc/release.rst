@@ -22,9 +22,12 @@ layout          configuration           sign-off run
 Both whole sign-off runs were made in the working tree on the layouts of
 those runs (commit ba6ba57 holds their scripts and recorded figures), with
 the goals ``period_ns`` at most 1.0 and, at the tile, ``die_area_um2`` at
-most 73,657. Release 1.2 is not declared: it waits for one ``make signoff
-SIGNOFF_RELEASE=1`` from a clean checkout that builds and signs off all
-seven configurations.
+most 73,657. One ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit
+d594812 with an empty build folder then built all seven configurations and
+gave SIGNOFF PASS with the release bars on every one of them, the grade
+included (``runs/release-r5-signoff.rst``, 124 minutes). 31 of its 32 steps
+passed. Release 1.2 is not declared, because the grade's four-state run below
+failed in it.
 
 Open items and known limits of the grade:
 

@@ -72,3 +72,4 @@ tile-1g-r11,final,-45.0,-96.0,17.6,0,0,not measured
 tile-1g-r12,eco,not measured,not measured,not measured,0,0,not measured
 tile-1g-r13,final,26.0,0,17.6,0,0,not measured
 tile-1g-r14,final,10.2,0,17.6,0,0,5734.1
+release-r5-tile-1ghz,final,10.2,0,17.6,0,0,5734.1

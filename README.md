@@ -18,9 +18,11 @@ The 1 GHz grade (release 1.2, in preparation) lays out the compact tile again
 for a 1.000 ns core clock on the same outline, pins and feed points: both of
 its configurations, `xab_slice-1ghz` and `xab_tile-1ghz`, give SIGNOFF PASS in
 whole sign-off runs, and every own check of the grade passes except one
-four-state reset run (see *1 GHz grade* below). Release 1.2 is not declared
-yet: it waits for one clean-checkout `make signoff SIGNOFF_RELEASE=1` of all
-seven configurations.
+four-state reset run (see *1 GHz grade* below). One clean-checkout `make
+signoff SIGNOFF_RELEASE=1` of commit d594812 gave SIGNOFF PASS with the
+release bars on all seven configurations and passed 31 of its 32 steps
+(`runs/release-r5-signoff.rst`); release 1.2 is not declared, because the
+grade's four-state run failed in it.
 
 Release 1.1 adds a third layout, the compact tile: the same RTL and the same
 signed-off slices on an outline of 160.002 x 460.35 um, 73,657 um2 against
@@ -148,8 +150,8 @@ Open in the grade: the random-start `reset_both` run of `make xcheck-1ghz`
 fails at exactly 1.000 ns, where the locked bench's reset edge can fall on a
 core edge and its check races the reset synchronizer's clear in the same time
 step (listed in `signoff/pending`; the run passes at 0.998 and 1.002 ns and in
-the sign-off's own bench). The release run of all seven configurations has not
-been made. Known limits are in `doc/release.rst`.
+the sign-off's own bench). It is the one step that failed in the release run
+of all seven configurations. Known limits are in `doc/release.rst`.
 
 ## Status
 
@@ -170,7 +172,7 @@ been made. Known limits are in `doc/release.rst`.
 | compact `xab_tile` | SIGNOFF PASS with the release bars in the 1.1 release run (commit 6463741; 30 checks, goal `die_area_um2` 73,657 of at most 74,000); `make checks-compact`, `make compact-equiv` and `make handoff-compact` pass |
 | 1 GHz `xab_slice-1ghz` | SIGNOFF PASS in a whole run (run slice-1g-r6, 28 checks, scripts of commit ba6ba57), figures recorded; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
 | 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r14, 29 checks, goals period 1.0 ns and die area 73,657 um2), figures recorded; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
-| open | the grade's four-state `reset_both` run at 1.000 ns (`signoff/pending`); release 1.2 waits for its clean-checkout release run; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
+| open | the grade's four-state `reset_both` run at 1.000 ns (`signoff/pending`), the one failed step of the 1.2 release run (commit d594812), so 1.2 is not declared; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
 
 ## Building and testing
 
