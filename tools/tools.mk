@@ -47,4 +47,4 @@ TILE_1GHZ_SYNTH = $(TILE_SYNTH)
 
 # 1 GHz grade layout
 SLICE_1GHZ_FLOW_TOOL = $(SLICE_FLOW_TOOL)
-TILE_1GHZ_FLOW_TOOL = $(FLOW_TOOL) CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_post_route.tcl HOLD_ROUTED_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_route.tcl
+TILE_1GHZ_FLOW_TOOL = $(FLOW_TOOL) CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_post_route.tcl HOLD_ROUTED_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_route.tcl HOLD_TREE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_tree.tcl
