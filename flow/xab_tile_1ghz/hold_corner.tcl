@@ -38,7 +38,7 @@ if {$::env(HOLD_STAGE) eq "tree"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   report_worst_slack -min
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose
+  source $::env(HOLD_TREE_TCL)
   detailed_placement
   check_placement -verbose
   estimate_parasitics -placement
