@@ -114,6 +114,7 @@ estimate_parasitics -placement
 # clock arrival to the earliest. Chains stitched by place cross between leaves at almost every
 # hop, and a hop that captures later than it launches asks for a hold buffer.
 set ::env(SCAN_LEAF_ORDER) arrival
+source $::env(TILE_1GHZ_FLOW_DIR)/scan_order.tcl
 source $::env(COMMON_FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 
