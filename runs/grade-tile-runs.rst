@@ -242,6 +242,91 @@ because they launch into the K/V SRAMs. That is the cause that remains, and
 moving those registers' clock earlier would take hold from the SRAMs' write
 pins (50 ps of hold each).
 
+tile-1g-r15 and r16: hold repair pads only the misses
+------------------------------------------------------
+
+r14 still left the ingress inputs 40 to 49 ps of hold slack at FF in
+sign-off, against the 15 ps aim. Its routed database was repaired again in
+a scratch session from the copy saved before the routed hold repair. That
+database read +5.5 ps at worst, with 775 endpoints under 15 ps, yet the
+repair inserted 2,895 buffers and lifted every ingress input, even those
+already at 20 ps, to 34 ps or more:
+
+.. code-block:: text
+
+   before the routed repair:  worst +5.5 ps, 775 endpoints under the margin
+   default repair:            2,895 buffers, ingress D pins 34.1 to 55.0 ps
+   misses only:                 767 buffers, ingress D pins 15.0 to 34.6 ps
+
+With the margin set to 0 or 5 ps the repair added nothing, so the padding was
+not a reading of the corners or of the references. The router's hold repair
+by default also pads ends that meet the margin narrowly. Both hold sessions
+now pass the option that pads only the misses
+(``tools/hooks/xab_tile_1ghz_hold_tree.tcl``,
+``tools/hooks/xab_tile_1ghz_hold_route.tcl``), and the 15 ps margin and the
+8 ps uncertainty stay as they were.
+
+r15 ran from the tree on r14's placement and passed every sign-off check but
+``structure``: eight scan inputs of the top were unread, because the reorder
+took the chain heads from the file that r14's reorder had rewritten (the
+weakness listed with r12 and r13). ``flow/xab_tile_1ghz/scan_order.tcl`` now
+writes that file from the database's wiring before each reorder and stops on
+a chain whose length differs. r16 ran from the tree on the same placement,
+and its whole sign-off run gave SIGNOFF PASS (29 checks):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   hold/func/FF pass 0.012749 ns (at least 0), u_egress.kvl_data_q[473]$_DFF_P_/QN to u_kvbuf.u_k3.u_ram/wd_in[89]
+   setup/func/SS pass 0.029131 ns (at least 0), bc_ready to u_egress.g_bc_column[3].u_gate.u_icg/ENA
+   drop/VSS pass 1.8451 % (at most 2), 12.9 mV at _22804_ (1.539, 450.9)
+   SIGNOFF PASS xab_tile-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  ==============  ==============  ==============
+figure                            compact         tile-1g-r14     tile-1g-r16
+================================  ==============  ==============  ==============
+setup at SS / hold at FF, top     +60.4 / +17.0   +10.2 / +17.6   +29.1 / +12.7 ps
+flat setup SS / hold FF (func)    +25.2 / +17.6   +2.1 / +17.8    +21.7 / +15.1 ps
+drop VDD / VSS                    1.69 / 1.81%    1.74 / 1.89%    1.79 / 1.85%
+power                             210.4 mW        234.1 mW        233.8 mW
+placed cells, top                 37,943          37,093          34,373
+top cell area with taps           5,843 um2       5,734 um2       5,599 um2
+SLVT share, top                   0%              3.11%           2.76%
+spares                            3.24%, 14.5 um  3.28%           3.35%, 15.1 um
+hold buffers                      6,178           5,268           2,538
+================================  ==============  ==============  ==============
+
+The hold buffers by group (``make tile-1ghz-hold``):
+
+==============  =======  =======  =======  =======  =======  =======
+group           tree     global   after    r16      r14      compact
+                         route    routing  total    total    total
+==============  =======  =======  =======  =======  =======  =======
+ports           1,883    37       152      2,072    4,159    4,788
+scan chains     196      1        24       221      658      582
+SRAM            214      7        12       233      409      382
+slice boundary  1        0        0        1        5        350
+crossings       7        0        1        8        29       \-
+other           1        2        0        3        8        76
+all             2,302    47       189      2,538    5,268    6,178
+==============  =======  =======  =======  =======  =======  =======
+
+The 12 buffers of placement are counted with the tree, and the compact run
+counted crossings under other. The ingress inputs keep 1,230 buffers and the
+K/V load inputs most of the egress block's 836. Without their buffers 870
+port endpoints fail hold: each input launches at the early clock of its
+reference register and is captured at the late clock of its own, so the 5%
+derates alone ask some 25 ps at FF, and the 8 ps uncertainty, the flop's hold
+and the margin come on top. The ingress registers lead the mean by up to
+35.7 ps at FF, against the port skew's 50 ps, and the input buffer gives
+about 14 ps, so one or two small hold cells an input remain. The worst hold slack of sign-off is now at
+a K/V SRAM's write pin (+12.7 ps), which the margin was aimed at. Flat setup
+rose from +2.1 to +21.7 ps with the thinner top.
+
+The equivalence proof of the final netlist, ``make checks-1ghz`` (scan shift
+of all 24 chains, flat timing in both modes at SS and FF), the power split
+and ``make handoff-1ghz`` pass on r16.
+
 Runs
 ----
 
@@ -261,13 +346,15 @@ r11        final     -45.0     -96.0       17.6      0         0      --
 r12        eco       --        --          --        0         0      --
 r13        final     +26.0     0           17.6      0         0      --
 r14        final     +10.2     0           17.6      0         0      5,734
+r15        final     +36.6     0           12.4      0         0      5,600
+r16        final     +29.1     0           12.7      0         0      5,599
 =========  ========  ========  ==========  ========  ========  =====  ==========
 
 A dash is not measured. TNS of r1 and r2 sums the listed failing endpoints.
 Overflow counts tracks over the real capacity; every run left some edges over
 the router's adjusted capacity (20 edges in r7), all with free tracks. The
-hold figure of r7 is the sign-off's, the others come from the router or the
-hold-group script.
+hold figures of r7 and r13 to r16 are the sign-off's, the others come from
+the router or the hold-group script.
 
 Not checked
 -----------

@@ -72,4 +72,6 @@ tile-1g-r11,final,-45.0,-96.0,17.6,0,0,not measured
 tile-1g-r12,eco,not measured,not measured,not measured,0,0,not measured
 tile-1g-r13,final,26.0,0,17.6,0,0,not measured
 tile-1g-r14,final,10.2,0,17.6,0,0,5734.1
+tile-1g-r15,final,36.6,0,12.4,0,0,5600.3
+tile-1g-r16,final,29.1,0,12.7,0,0,5599.2
 release-r5-tile-1ghz,final,10.2,0,17.6,0,0,5734.1

@@ -65,21 +65,21 @@ xab_tile,wire_length_um,314817
 xab_tile-1ghz,bench_adder_lanes,8
 xab_tile-1ghz,bench_conflict_free_block_cycles,512
 xab_tile-1ghz,bench_sustained_block_cycles,512
-xab_tile-1ghz,cell_area_um2,5421.85
+xab_tile-1ghz,cell_area_um2,5286.99
 xab_tile-1ghz,conflict_free_cycles_at_8_lanes,512
 xab_tile-1ghz,core_area_um2,72321.6
 xab_tile-1ghz,die_area_um2,73656.9
 xab_tile-1ghz,excepted_endpoints,533
 xab_tile-1ghz,exceptions,19
-xab_tile-1ghz,hold_slack_ns,0.017553
+xab_tile-1ghz,hold_slack_ns,0.012749
 xab_tile-1ghz,max_delays_ns,14.9
 xab_tile-1ghz,period_ns,1
-xab_tile-1ghz,power_mw,234.133
-xab_tile-1ghz,setup_slack_ns,0.010163
+xab_tile-1ghz,power_mw,233.757
+xab_tile-1ghz,setup_slack_ns,0.029131
 xab_tile-1ghz,sustained_cycles_at_8_lanes,512
 xab_tile-1ghz,synth_cells,16064
 xab_tile-1ghz,timed_endpoints,39544
-xab_tile-1ghz,wire_length_um,331862
+xab_tile-1ghz,wire_length_um,327063
 xab_tile-b0,bench_adder_lanes,8
 xab_tile-b0,bench_conflict_free_block_cycles,512
 xab_tile-b0,bench_sustained_block_cycles,517
