@@ -39,23 +39,23 @@ Some lines of the tile's run::
 
 The figures were recorded in ``runs/signoff.csv`` by that run. The main ones:
 
-============================  ==================  ==================
-figure                        xab_slice           xab_tile
-============================  ==================  ==================
-die                           35.802 x 338.04 um  165.402 x 475.2 um
-die area (goal)               12,102 um2 (12,121) 78,599 um2 (78,702)
-synthesized cells             15,560              16,149 (78,359 all levels)
-placed cells                  20,703              41,669
-cell area                     3,412 um2           5,755 um2
-setup slack, func at SS       +27.9 ps            +50.6 ps
-hold slack, both modes at FF  +18.3 ps            +17.8 ps
-clock skew                    18.5 ps             27.8 ps
-static IR drop                0.31%               1.79%
-power, sustained workload     39.5 mW             210.4 mW
-mutants, all and control      96.7%, 90%          90%, 90%
-line and branch coverage      100%, 100%          99.5%, 99.6%
-DRC                           0                   0
-============================  ==================  ==================
+============================  ====================  ==================
+figure                        xab_slice             xab_tile
+============================  ====================  ==================
+die                           35.802 x 338.04 um    165.402 x 475.2 um
+die area (goal)               12,102 um2 (12,121)   78,599 um2 (78,702)
+synthesized cells             15,560                16,149 (78,359 all levels)
+placed cells                  20,703                41,669
+cell area                     3,412 um2             5,755 um2
+setup slack, func at SS       +27.9 ps              +50.6 ps
+hold slack, both modes at FF  +18.3 ps              +17.8 ps
+clock skew                    18.5 ps               27.8 ps
+static IR drop                0.31%                 1.79%
+power, sustained workload     39.5 mW               210.4 mW
+mutants, all and control      96.7%, 90%            90%, 90%
+line and branch coverage      100%, 100%            99.5%, 99.6%
+DRC                           0                     0
+============================  ====================  ==================
 
 With four slices the tile places 41,669 + 4 x 20,703 = 124,481 cells,
 against the estimate of about 115,000. The own checks gave slice

@@ -21,11 +21,11 @@ channels and edge strips carry a placement blockage during global placement
 (soft in r2, at most 10% density from r6), and the spare groups are placed
 on the flops rather than on a grid.
 
-=====  =============  ==============  ====================  ===================
+=====  =============  ==============  =====================  ===================
 run    egress strip   channel keep    flops in the channels  farthest from spare
-=====  =============  ==============  ====================  ===================
+=====  =============  ==============  =====================  ===================
 r1     12 um          none            about 3,300            170.0 um
 r2     18 um          soft            a few repeaters        14.0 um
-=====  =============  ==============  ====================  ===================
+=====  =============  ==============  =====================  ===================
 
 No timing was judged in r1.

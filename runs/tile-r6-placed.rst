@@ -39,9 +39,9 @@ gap between pairs                      0.90 um
 cell area                              5,299 um2
 north band                             45.4% of 2,992 um2
 south band beside the SRAMs            42.1% of 8,101 um2
-pins                                   ing_ north (1,036); kvl_, bc_,
-                                       drn_ south (1,545); ahb_, clocks,
-                                       resets and scan west (136)
+pins                                   ``ing_`` north (1,036); ``kvl_``, ``bc_``,
+                                       ``drn_`` south (1,545); ``ahb_``,
+                                       clocks, resets and scan west (136)
 =====================================  ==================================
 
 =====  ======================================  ==========  ==========
