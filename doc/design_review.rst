@@ -292,8 +292,8 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
      - The grade bounds this crossing to the AHB-Lite budget plus one core
        period (1,900 ps from the fabric edge), with its reason in
        ``constraints/xab_tile_1ghz_func.sdc``.
-     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF, run tile-1g-r14
-       (setup +10.2 ps, hold +17.6 ps).
+     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF, run tile-1g-r16
+       (setup +29.1 ps, hold +12.7 ps).
    * - G2
      - Hanging each bank clock two levels above its leaf gains 35 to 60 ps,
        not 100, because the bank's own buffer (55 ps) stays. The bank-read

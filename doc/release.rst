@@ -16,18 +16,19 @@ of the grade. The specification derives the grade in *1 GHz grade*, and
 layout          configuration           sign-off run
 ==============  ======================  ======================================
 1 GHz slice     ``xab_slice-1ghz``      slice-1g-r6, SIGNOFF PASS, 28 checks
-1 GHz tile      ``xab_tile-1ghz``       tile-1g-r14, SIGNOFF PASS, 29 checks
+1 GHz tile      ``xab_tile-1ghz``       tile-1g-r16, SIGNOFF PASS, 29 checks
 ==============  ======================  ======================================
 
 Both whole sign-off runs were made in the working tree on the layouts of
-those runs (commit ba6ba57 holds their scripts and recorded figures), with
-the goals ``period_ns`` at most 1.0 and, at the tile, ``die_area_um2`` at
-most 73,657. One ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of commit
-d594812 with an empty build folder then built all seven configurations and
-gave SIGNOFF PASS with the release bars on every one of them, the grade
-included (``runs/release-r5-signoff.rst``, 124 minutes). 31 of its 32 steps
-passed. Release 1.2 is not declared, because the grade's four-state run below
-failed in it.
+those runs, with the goals ``period_ns`` at most 1.0 and, at the tile,
+``die_area_um2`` at most 73,657. One ``make signoff SIGNOFF_RELEASE=1`` from a
+clean checkout of commit c7ae1b4 with an empty build folder then built all
+seven configurations and gave SIGNOFF PASS with the release bars on every one
+of them, the grade included, each figure within 2% of ``runs/signoff.csv``
+and the tile's layout equal to run tile-1g-r16 (``runs/release-r6-signoff.rst``,
+97 minutes). 31 of its 32 steps passed. Release 1.2 is not declared, because
+the grade's four-state run below failed in it, as it did in the earlier run of
+commit d594812 (``runs/release-r5-signoff.rst``).
 
 Open items and known limits of the grade:
 
@@ -38,16 +39,17 @@ Open items and known limits of the grade:
   same time step. All four runs pass at 0.998 and 1.002 ns, and the bench's
   ``reset_both`` passes at 1.000 ns in the sign-off's simulator. The bench is
   the locked one and is not changed.
-- The ports keep 4,159 hold buffers. With the port references read on
-  estimated wires they are what the sign-off needs: 1,302 of the 1,569 padded
-  port endpoints fail hold without them, most of them ``kvl_data_q``
-  registers that capture 40 to 60 ps after the reference at FF because they
-  launch into the K/V SRAMs.
-- Flat setup of the tile with its slices is +2.1 ps at SS, the least margin of
-  any check of the grade, because flat timing takes the port budgets from the
-  mean arrival of all registers, slices included, which comes about 60 ps
-  before the top's.
-- The drop is 1.89% (VSS) of the top's 2%, at the north-west corner of the
+- The top keeps 2,538 hold buffers, 2,072 of them at the ports, against 6,178
+  in the compact tile. The hold repair now pads only the ends that miss the
+  15 ps margin, so the rest is what the sign-off needs: each input launches
+  at the early clock of its reference register and is captured at the late
+  clock of its own, and the 5% derates alone ask some 25 ps at FF. The
+  compact tile of 1.1 keeps its padding, since its scripts stay as released.
+- The worst hold slack of the top is +12.7 ps at FF, at a K/V SRAM's write
+  pin, 2.3 ps under the layout's 15 ps aim, because the router's reading of
+  the routed wires differs from the sign-off's by a few picoseconds. The
+  8 ps hold uncertainty is met in full.
+- The drop is 1.85% (VSS) of the top's 2%, at the north-west corner of the
   north band. A third M7 pair in each column took it to 1.83% (run
   tile-1g-r8), but moved the placement and the ingress tree's lead.
 - Power and drop rest on the typical-only SRAM views and are estimates.

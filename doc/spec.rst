@@ -1422,20 +1422,20 @@ Layout of the grade
 ~~~~~~~~~~~~~~~~~~~
 
 Both levels were laid out from the grade's own synthesis, and each whole
-sign-off run passed (slice run slice-1g-r6, 28 checks; tile run tile-1g-r14,
+sign-off run passed (slice run slice-1g-r6, 28 checks; tile run tile-1g-r16,
 29 checks; ``runs/grade-slice-runs.rst``, ``runs/grade-tile-runs.rst``):
 
 ==================================  ==================  ==================
 figure                              slice               top
 ==================================  ==================  ==================
-setup at SS, 1.000 ns               +61.6 ps            +10.2 ps
-hold at FF                          +19.4 ps            +17.6 ps
-flat setup at SS / hold at FF       (in the tile)       +2.1 / +17.8 ps
-SLVT share                          11.54%              3.11%
+setup at SS, 1.000 ns               +61.6 ps            +29.1 ps
+hold at FF                          +19.4 ps            +12.7 ps
+flat setup at SS / hold at FF       (in the tile)       +21.7 / +15.1 ps
+SLVT share                          11.54%              2.76%
 utilization, channels               55.53%              widest 3.75 um
-spares                              3.28%, 16.5 um      3.28%
-drop, VSS / VDD                     0.31% (850 MHz)     1.89% / 1.74%
-power                               44.0 mW             234.1 mW, tile
+spares                              3.28%, 16.5 um      3.35%, 15.1 um
+drop, VSS / VDD                     0.31% (850 MHz)     1.85% / 1.79%
+power                               44.0 mW             233.8 mW, tile
 ==================================  ==================  ==================
 
 The slice's bank clock pins hang three levels above their leaf and arrive at
@@ -1452,18 +1452,22 @@ Hold buffers by group, against release 1.1:
 group           slice 1.1  slice      compact    1 GHz top
                            1 GHz      top
 ==============  =========  =========  =========  =========
-ports           159        233        4,788      4,159
-scan chains     349        411        582        658
-SRAM            1,475      109        382        409
-slice boundary                        350        5
-other           79         29         76         37
-all             2,062      782        6,178      5,268
+ports           159        233        4,788      2,072
+scan chains     349        411        582        221
+SRAM            1,475      109        382        233
+slice boundary                        350        1
+other           79         29         76         11
+all             2,062      782        6,178      2,538
 ==============  =========  =========  =========  =========
 
-The slice's SRAM group fell with the earlier bank clock. At the top, the hold
-repair now reads the port references on estimated wires with both corners
-loaded: read before any wire delay, the reference was a spare flop 70 ps after
-the mean at FF, which padded the outputs and left the inputs short. The slice
-boundary's padding is gone. The ports keep the buffers that the sign-off
-needs, most of them on ``kvl_data_q``, which capture 40 to 60 ps after the
-reference at FF because they launch into the K/V SRAMs.
+The slice's SRAM group fell with the earlier bank clock. At the top, two
+causes were removed. The hold repair reads the port references on estimated
+wires with both corners loaded: read before any wire delay, the reference
+was a spare flop 70 ps after the mean at FF, which padded the outputs and
+left the inputs short. The router's hold repair also padded ends that already
+met the 15 ps margin, which left the ingress inputs 34 to 55 ps of hold slack,
+so both repairs now pad only the misses. The slice boundary's padding is
+gone. The ports keep what the sign-off needs: each input launches at the
+early clock of its reference register and is captured at the late clock of
+its own, so the 5% derates alone ask some 25 ps at FF before the 8 ps
+uncertainty, the flop's hold and the margin.

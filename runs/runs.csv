@@ -75,3 +75,4 @@ tile-1g-r14,final,10.2,0,17.6,0,0,5734.1
 tile-1g-r15,final,36.6,0,12.4,0,0,5600.3
 tile-1g-r16,final,29.1,0,12.7,0,0,5599.2
 release-r5-tile-1ghz,final,10.2,0,17.6,0,0,5734.1
+release-r6-tile-1ghz,final,29.1,0,12.7,0,0,5599.2

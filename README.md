@@ -19,9 +19,9 @@ for a 1.000 ns core clock on the same outline, pins and feed points: both of
 its configurations, `xab_slice-1ghz` and `xab_tile-1ghz`, give SIGNOFF PASS in
 whole sign-off runs, and every own check of the grade passes except one
 four-state reset run (see *1 GHz grade* below). One clean-checkout `make
-signoff SIGNOFF_RELEASE=1` of commit d594812 gave SIGNOFF PASS with the
+signoff SIGNOFF_RELEASE=1` of commit c7ae1b4 gave SIGNOFF PASS with the
 release bars on all seven configurations and passed 31 of its 32 steps
-(`runs/release-r5-signoff.rst`); release 1.2 is not declared, because the
+(`runs/release-r6-signoff.rst`); release 1.2 is not declared, because the
 grade's four-state run failed in it.
 
 Release 1.1 adds a third layout, the compact tile: the same RTL and the same
@@ -34,8 +34,10 @@ build folder built and signed off all five configurations (`xab_slice` 29
 checks, `xab_tile` 30, `xab_slice-b0` 30, `xab_tile-b0` 31, `xab_tile-compact`
 30) with every own check, in 141 minutes on 15 cores
 (`runs/release-r4-signoff.rst`). Every figure below comes from that run, and
-each equals the one recorded in `runs/signoff.csv`. Later commits change only
-documents and run records.
+each equals the one recorded in `runs/signoff.csv`. Later commits add the
+1 GHz grade in build stages of its own, and the 1.2 release run of commit
+c7ae1b4 rebuilt the five released configurations with every figure within the
+record check's 2% of `runs/signoff.csv`.
 
 Release 1.0 ships two revisions, both **signed off**: A0, and the metal-only
 respin B0 made from the routed A0 by ECO scripts. One `make signoff
@@ -119,32 +121,36 @@ timed at 1.000 ns missed by 149.7 ps in the slice's adder lanes and by
 115.6 ps at the top's ports, and the fixes are SLVT on the lane paths, an
 earlier bank clock, placement and one crossing bound, with no change of logic.
 A review of the derivation gave findings G1 to G10 (`doc/design_review.rst`).
-Figures from the whole sign-off runs of runs slice-1g-r6 and tile-1g-r14
-(`runs/grade-slice-runs.rst`, `runs/grade-tile-runs.rst`), made in the
-working tree at commit ba6ba57, whose scripts and recorded figures they are,
-beside the compact tile of the 1.1 release run:
+Figures from the whole sign-off runs of runs slice-1g-r6 and tile-1g-r16
+(`runs/grade-slice-runs.rst`, `runs/grade-tile-runs.rst`), whose scripts and
+recorded figures are those of commit c7ae1b4 and which the release run of that
+commit reproduced, beside the compact tile of the 1.1 release run:
 
 | figure | compact (850 MHz) | 1 GHz grade |
 |---|---|---|
 | `clk_core` period (goal) | 1.176 ns | 1.000 ns (at most 1.0) |
-| setup at SS, slice / top | +27.9 / +60.4 ps | +61.6 / +10.2 ps |
-| hold at FF, slice / top | +18.3 / +17.0 ps | +19.4 / +17.6 ps |
-| flat setup at SS / hold at FF (func) | +25.2 / +17.6 ps | +2.1 / +17.8 ps |
-| static IR drop, top (VSS / VDD) | 1.81% / 1.69% | 1.89% / 1.74% |
-| power at the sustained workload (estimate) | 210.37 mW | 234.13 mW |
-| SLVT, slice / top | 1.95% / 0% | 11.54% / 3.11% |
+| setup at SS, slice / top | +27.9 / +60.4 ps | +61.6 / +29.1 ps |
+| hold at FF, slice / top | +18.3 / +17.0 ps | +19.4 / +12.7 ps |
+| flat setup at SS / hold at FF (func) | +25.2 / +17.6 ps | +21.7 / +15.1 ps |
+| static IR drop, top (VSS / VDD) | 1.81% / 1.69% | 1.85% / 1.79% |
+| power at the sustained workload (estimate) | 210.37 mW | 233.76 mW |
+| SLVT, slice / top | 1.95% / 0% | 11.54% / 2.76% |
 | slice utilization | 56.62% | 55.53% |
-| spares, slice / top | 3.17% / 3.24% | 3.28% / 3.28% |
-| hold buffers, slice / top | 2,062 / 6,178 | 782 / 5,268 |
-| top cell area with taps | 5,843 um2 | 5,734 um2 |
+| spares, slice / top | 3.17% / 3.24% | 3.28% / 3.35% |
+| hold buffers, slice / top | 2,062 / 6,178 | 782 / 2,538 |
+| top cell area with taps | 5,843 um2 | 5,599 um2 |
 | scheduler decision slack | 160.9 ps | 146.5 ps |
 | sustained / conflict-free block | 516 / 512 cycles | 512 / 512 cycles |
 
+The top's hold repair pads only the ends that miss the 15 ps margin, which
+took its hold buffers from 5,268 to 2,538 and its flat setup from +2.1 to
++21.7 ps (runs tile-1g-r15 and r16 in `runs/grade-tile-runs.rst`).
+
 Power split of the grade's tile (`make tile-1ghz-power`), an estimate since
 it rests on the typical-only SRAM views: SRAMs 42.56 mW (K/V buffer) and
-138.87 mW (slice banks), clock trees 2.72 mW (top) and 6.83 mW (slices),
-registers and logic 11.85 mW (top, without hold buffers) and 30.49 mW
-(slices), hold buffers 0.82 mW.
+138.87 mW (slice banks), clock trees 2.71 mW (top) and 6.83 mW (slices),
+registers and logic 11.86 mW (top, without hold buffers) and 30.49 mW
+(slices), hold buffers 0.44 mW.
 
 Open in the grade: the random-start `reset_both` run of `make xcheck-1ghz`
 fails at exactly 1.000 ns, where the locked bench's reset edge can fall on a
@@ -170,9 +176,9 @@ of all seven configurations. Known limits are in `doc/release.rst`.
 | release | 1.0 at commit e8362b6 (four configurations); 1.1 at commit 6463741: `signoff run --release` passes on all five configurations in one clean-checkout run; `signoff/pending` is empty |
 | hand-off views | `make handoff` and `make handoff-b0` build and read back every view of both levels and revisions; the views of record and their runs are listed in `doc/integration.rst` |
 | compact `xab_tile` | SIGNOFF PASS with the release bars in the 1.1 release run (commit 6463741; 30 checks, goal `die_area_um2` 73,657 of at most 74,000); `make checks-compact`, `make compact-equiv` and `make handoff-compact` pass |
-| 1 GHz `xab_slice-1ghz` | SIGNOFF PASS in a whole run (run slice-1g-r6, 28 checks, scripts of commit ba6ba57), figures recorded; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
-| 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r14, 29 checks, goals period 1.0 ns and die area 73,657 um2), figures recorded; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
-| open | the grade's four-state `reset_both` run at 1.000 ns (`signoff/pending`), the one failed step of the 1.2 release run (commit d594812), so 1.2 is not declared; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
+| 1 GHz `xab_slice-1ghz` | SIGNOFF PASS in a whole run (run slice-1g-r6, 28 checks) and with the release bars in the release run of commit c7ae1b4; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
+| 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r16, 29 checks, goals period 1.0 ns and die area 73,657 um2) and with the release bars in the release run of commit c7ae1b4; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
+| open | the grade's four-state `reset_both` run at 1.000 ns (`signoff/pending`), the one failed step of the 1.2 release runs (commits d594812 and c7ae1b4), so 1.2 is not declared; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
 
 ## Building and testing
 
