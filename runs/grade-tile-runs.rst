@@ -271,7 +271,8 @@ r15 ran from the tree on r14's placement and passed every sign-off check but
 took the chain heads from the file that r14's reorder had rewritten (the
 weakness listed with r12 and r13). ``flow/xab_tile_1ghz/scan_order.tcl`` now
 writes that file from the database's wiring before each reorder and stops on
-a chain whose length differs. r16 ran from the tree on the same placement,
+a chain whose length differs (seen to stop, FLW-0065, on a chain file with
+one flop taken out). r16 ran from the tree on the same placement,
 and its whole sign-off run gave SIGNOFF PASS (29 checks):
 
 .. code-block:: text
