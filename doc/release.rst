@@ -45,6 +45,8 @@ Open items and known limits of the grade:
   at the early clock of its reference register and is captured at the late
   clock of its own, and the 5% derates alone ask some 25 ps at FF. The
   compact tile of 1.1 keeps its padding, since its scripts stay as released.
+  So does the grade's slice (782 hold buffers), whose routed repair runs the
+  slice's hook that A0 shares.
 - The worst hold slack of the top is +12.7 ps at FF, at a K/V SRAM's write
   pin, 2.3 ps under the layout's 15 ps aim, because the router's reading of
   the routed wires differs from the sign-off's by a few picoseconds. The
