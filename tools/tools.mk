@@ -46,5 +46,9 @@ SLICE_1GHZ_SYNTH = $(SLICE_SYNTH)
 TILE_1GHZ_SYNTH = $(TILE_SYNTH)
 
 # 1 GHz grade layout
-SLICE_1GHZ_FLOW_TOOL = $(SLICE_FLOW_TOOL)
+# The grade's slice keeps the slice's tree bounds, and its hold repairs pad only the misses
+SLICE_1GHZ_FLOW_TOOL = $(FLOW_TOOL) \
+	CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 20 -max_skew 25 -max_slew 50" \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_slice_1ghz_post_route.tcl \
+	HOLD_REPAIR_TCL=$(CURDIR)/tools/hooks/xab_slice_1ghz_hold.tcl
 TILE_1GHZ_FLOW_TOOL = $(FLOW_TOOL) CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_post_route.tcl HOLD_ROUTED_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_route.tcl HOLD_TREE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_tree.tcl
