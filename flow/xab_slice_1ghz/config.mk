@@ -15,3 +15,10 @@ export POST_CTS_TCL = $(SLICE_1GHZ_FLOW_DIR)/post_cts.tcl
 export BANK_CLOCK_LEVELS = 3
 export BANK_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export SCAN_LEAF_ORDER = arrival
+
+# Global route
+# The stock repair at this stage pads hold with the flow's margin on ends that already meet it.
+# The grade's own script repairs limits and setup as the stock one does, then hold through the
+# same hook as after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_1GHZ_FLOW_DIR)/post_global_route.tcl

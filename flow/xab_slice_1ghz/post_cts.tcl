@@ -112,7 +112,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 repair_timing_helper -setup
-repair_timing_helper -hold
+source $::env(HOLD_REPAIR_TCL)
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
