@@ -1,4 +1,4 @@
-1 GHz slice runs r1 to r7: bank clocks, threshold and hold buffers
+1 GHz slice runs r1 to r8: bank clocks, threshold and hold buffers
 ====================================================================
 
 The 1 GHz grade lays out the A0 slice again for a 1.000 ns ``clk_core`` on the
@@ -9,8 +9,9 @@ release outline (35.802 x 338.04 um), pins and banks, with
 Runs r1 to r5 took the release 1.1 placed database (its netlist synthesized
 for 1.176 ns) through the grade's clock tree and routing, to try the tree and
 repair settings in about two minutes each. r6 is the whole flow from the
-grade's own synthesis, and is the layout of record. r7 tried one more hold
-change on r6's placement. Every run used four threads.
+grade's own synthesis. r7 tried one more hold change on r6's placement. r8 is
+the whole flow again with hold repairs that pad only the ends missing the
+margin, and is the layout of record. Every run used four threads.
 
 ==========  ======================================  ==========  ==========  ===========  ===========  ======
 run         change                                  setup SS    hold FF     hold         utilization  SLVT
@@ -25,6 +26,7 @@ r5          r2, threshold swaps before sizing       +16.5 *     +17.9 *     not 
 r6          grade synthesis, whole flow, as r2      +61.6       +19.4       782          55.53%       11.54%
 r7          r6, input registers clocked 30 ps       +55.7 *     +16.9 *     1,069        57.31%       not counted
             early
+r8          r6, hold repairs pad only the misses    +61.4       +14.4       357          55.13%       11.64%
 ==========  ======================================  ==========  ==========  ===========  ===========  ======
 
 Figures marked * are the router's own after the routed repair round. The
@@ -151,11 +153,92 @@ nothing that the sign-off does not see: port hold at FF read 0.6 ps apart in
 one and two corner sessions after the tree of r1, and r6's routed round read
 +19.7 ps against the sign-off's +19.4 ps.
 
+Hold repair on the misses alone (r8)
+------------------------------------
+
+Most of r6's scan buffers padded ends that already met hold. The grade's
+tile showed the cause (runs tile-1g-r15 and r16): the router's hold repair
+pads every end within reach of the margin, also those that meet it, unless
+it is told to pad only the misses. The grade's slice took the release
+slice's routed repair hook and the stock repairs, so it kept that padding.
+It now has hold hooks of its own that pad only the ends under the 15 ps
+margin, after the tree, on the global routes and after routing. On the
+global routes the grade's own script (``flow/xab_slice_1ghz/post_global_route.tcl``)
+takes the place of the stock repair, with the same limit and setup repair
+ahead of hold. The release slice's hook and figures are unchanged, and so are
+the margin and the 8 ps uncertainty.
+
+r8 ran ``make slice-1ghz-final slice-1ghz-views`` from the grade's synthesis
+(the same netlist as r6). The routed round added four buffers::
+
+  [INFO RCX-0910] Routed: setup slack 46.491, total 0.000, hold slack 11.230, pins at or over limits 0.
+  [INFO RCX-0911] Round 1 kept: setup slack 46.491, total 0.000, hold slack 15.006, pins at or over limits 0.
+
+Its whole sign-off run, ``signoff run signoff/xab_slice-1ghz.toml -j 8
+--record``, gave SIGNOFF PASS (28 checks)::
+
+  hold/func/FF pass 0.014407 ns (at least 0), u_sched.bank_address[22]$_DFF_P_/QN to u_bank2.u_ram/addr_in[6]
+  setup/func/SS pass 0.061404 ns (at least 0), g_lane[1].u_lane.data_group$_DFF_P_/QN to g_lane[1].u_lane.u_add_low.s2_small[0]$_DFF_P_/D
+  drop/VDD pass 0.55514 % (at most 1), 3.89 mV at bank_clock1658 (17.982, 84.51)
+  SIGNOFF PASS xab_slice-1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst hold end is now a bank address pin at +14.4 ps, 0.6 ps under the
+router's reading of the same path.
+
+==============================  ===========  ===========
+figure                          r6           r8
+==============================  ===========  ===========
+setup slack, SS (func)          +61.6 ps     +61.4 ps
+hold slack, FF (func)           +19.4 ps     +14.4 ps
+hold slack, SS (func)           +40.1 ps     +34.2 ps
+clock latency, SS               289.4 ps     291.8 ps
+clock skew                      15.9 ps      15.4 ps
+port skew                       7.6 ps       6.9 ps
+scheduler decision, SS          +146.5 ps    +144.7 ps
+placed cells                    19,680       19,280
+cell area with taps             3,417.9 um2  3,393.4 um2
+cell area, sign-off             3,345.1 um2  3,320.6 um2
+utilization                     55.53%       55.13%
+SLVT cells                      2,272,       2,244,
+                                11.54%       11.64%
+spares                          3.28%,       3.30%,
+                                16.5 um      16.5 um
+power                           44.05 mW     44.03 mW
+global route overflow           5            3
+DRC after routing               0            0
+==============================  ===========  ===========
+
+The hold buffers by group and stage (``make slice-1ghz-hold``). The first
+column is the slice of releases 1.1 and 1.0, which the compact tile takes,
+at its own period:
+
+==============  ===========  ======  =====  ======  ========  =====
+group           release 1.1  r6      r8     r8      r8        r8
+                total        total   tree   global  after     total
+                                            route   routing
+==============  ===========  ======  =====  ======  ========  =====
+ports           159          233     165    27      1         193
+scan chains     349          411     135    24      3         162
+SRAM            1,475        109     1      0       0         1
+other           79           29      0      1       0         1
+all             2,062        782     301    52      4         357
+==============  ===========  ======  =====  ======  ========  =====
+
+Without their buffers 60 of the 91 padded port endpoints fail hold and 19
+more fall inside the margin, for the reason given above. Of the 161 padded
+scan endpoints one fails and 155 lie inside the margin: the direct ``QN`` to
+``SI`` hops keep about 13 ps at FF, so the 15 ps margin still pads them, with
+about 1.0 buffer an endpoint against 1.1 in r6. One buffer of the global
+route stage pads an end that meets the margin without it. The cell area fell
+by 24.5 um2, and the utilization stays inside its 55% to 57% band.
+
+The routed netlist of r8 is equal to the RTL (``make slice-1ghz-equiv``).
+
 Not run
 -------
 
-These runs had no whole sign-off, and neither DRC, LVS, power nor IR drop was
-run on them. Slack that involves a bank rests on the kit's typical-only SRAM
+r1 to r7 had no whole sign-off of their own, and neither DRC, LVS, power nor
+IR drop was run on them. Slack that involves a bank rests on the kit's typical-only SRAM
 views and is an estimate. r2 to r5 and r7 were judged on the router's figures
 alone. r2 to r5 started from a netlist synthesized for 1.176 ns and are not
 layouts of the grade.

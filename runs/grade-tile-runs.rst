@@ -328,6 +328,71 @@ The equivalence proof of the final netlist, ``make checks-1ghz`` (scan shift
 of all 24 chains, flat timing in both modes at SS and FF), the power split
 and ``make handoff-1ghz`` pass on r16.
 
+tile-1g-r17: the tile on the slice of run slice-1g-r8
+-----------------------------------------------------
+
+The grade's slice now pads only its hold misses as well (run slice-1g-r8,
+357 hold buffers against r6's 782). r17 laid out the tile again from
+synthesis on r8's views and GDS (``make tile-1ghz-final``, with the scripts
+of r16 unchanged). Its whole sign-off run, ``signoff run
+signoff/xab_tile-1ghz.toml -j 9 --record``, gave SIGNOFF PASS (29 checks):
+
+.. code-block:: text
+
+   hold/func/FF pass 0.012535 ns (at least 0), ing_data[378] to u_ingress.pin_data_q[378]$_DFF_P_/D
+   setup/func/SS pass 0.0632 ns (at least 0), bc_ready to u_egress.g_bc_column[3].u_gate.u_icg/ENA
+   output_hold/func/FF pass 0.045047 ns (at least 0), u_ingress.ready_q$_DFF_P_/QN to ing_ready
+   drop/VSS pass 1.785 % (at most 2), 12.5 mV at clkbuf_0_clk_fabric (1.674, 456.3)
+   SIGNOFF PASS xab_tile-1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  ==============  ==============
+figure                            tile-1g-r16     tile-1g-r17
+================================  ==============  ==============
+slice run                         slice-1g-r6     slice-1g-r8
+setup at SS / hold at FF, top     +29.1 / +12.7   +63.2 / +12.5 ps
+flat setup SS / hold FF (func)    +21.7 / +15.1   +41.0 / +1.3 ps
+flat hold FF (shift)              +15.1 ps        +0.7 ps
+drop VDD / VSS                    1.79 / 1.85%    1.74 / 1.79%
+power                             233.8 mW        233.7 mW
+placed cells, top                 34,373          34,894
+top cell area with taps           5,599 um2       5,619 um2
+SLVT share, top                   2.76%           2.92%
+spares                            3.35%, 15.1 um  3.37%, 14.0 um
+hold buffers, top                 2,538           2,416
+slew buffers, top                 2,697           3,397
+clock leaf buffers, top           324             202
+================================  ==============  ==============
+
+The top's hold buffers by group (``make tile-1ghz-hold``):
+
+==============  =========  ======  =======  =======  =======
+group           placement  tree    global   after    r17
+                                   route    routing  total
+==============  =========  ======  =======  =======  =======
+ports           0          1,903   53       16       1,972
+scan chains     0          143     4        10       157
+SRAM            14         211     2        24       251
+slice boundary  3          0       0        0        3
+crossings       0          24      0        6        30
+other           0          3       0        0        3
+all             17         2,284   59       56       2,416
+==============  =========  ======  =======  =======  =======
+
+The r16 shift figure comes from the release run of commit c7ae1b4, which rebuilt r16. The tile took 122 fewer hold buffers but 700 more slew buffers, and its
+cells grew by 20 um2. The tree ended with 202 leaf buffers against 324, and
+setup at the ports rose from +29.1 to +63.2 ps. The flat hold figure fell to
++1.3 ps (func) and +0.7 ps (shift) at FF, both at ``ing_ready``. The flat
+timing reads the output budgets with every register of the tile in the
+mean, so its reference is a slice register at 292.8 ps at FF, against 263.4
+ps for the port registers' mean that the sign-off takes. The sign-off reads
+45.0 ps of hold slack at that output, where it read at least 59.4 ps in r16
+(its worst output then), so the output's own path is also at least 14 ps
+shorter. Both flat figures pass their limit of 0 ps.
+
+The equivalence proof of the final netlist, ``make checks-1ghz`` (scan shift
+of all 24 chains, flat timing in both modes at SS and FF) and the power split
+pass on r17.
+
 Runs
 ----
 
@@ -349,11 +414,14 @@ r13        final     +26.0     0           17.6      0         0      --
 r14        final     +10.2     0           17.6      0         0      5,734
 r15        final     +36.6     0           12.4      0         0      5,600
 r16        final     +29.1     0           12.7      0         0      5,599
+r17        final     +63.2     0           12.5      1         0      5,619
 =========  ========  ========  ==========  ========  ========  =====  ==========
 
 A dash is not measured. TNS of r1 and r2 sums the listed failing endpoints.
 Overflow counts tracks over the real capacity; every run left some edges over
-the router's adjusted capacity (20 edges in r7), all with free tracks. The
+the router's adjusted capacity (20 edges in r7), all with free tracks. For
+r17 the figure is the global route's final report (1 edge), the only reading
+taken. The
 hold figures of r7 and r13 to r16 are the sign-off's, the others come from
 the router or the hold-group script.
 

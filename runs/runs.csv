@@ -60,6 +60,7 @@ slice-1g-r4,final,17.8,0,18.4,not measured,not measured,3502.7
 slice-1g-r5,final,16.5,0,17.9,7,0,3399.3
 slice-1g-r6,final,61.6,0,19.4,5,0,3417.9
 slice-1g-r7,final,55.7,0,16.9,4,0,3527.3
+slice-1g-r8,final,61.4,0,14.4,3,0,3393.4
 tile-1g-r1,tree,-70.1,-1369.6,15.0,not measured,not measured,not measured
 tile-1g-r2,tree,-70.7,-1355.6,14.1,not measured,not measured,not measured
 tile-1g-r3,final,-15.0,-82.0,7.3,0,0,not measured
@@ -74,5 +75,6 @@ tile-1g-r13,final,26.0,0,17.6,0,0,not measured
 tile-1g-r14,final,10.2,0,17.6,0,0,5734.1
 tile-1g-r15,final,36.6,0,12.4,0,0,5600.3
 tile-1g-r16,final,29.1,0,12.7,0,0,5599.2
+tile-1g-r17,final,63.2,0,12.5,1,0,5618.6
 release-r5-tile-1ghz,final,10.2,0,17.6,0,0,5734.1
 release-r6-tile-1ghz,final,29.1,0,12.7,0,0,5599.2

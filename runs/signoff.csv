@@ -17,18 +17,18 @@ xab_slice,wire_length_um,198842
 xab_slice-1ghz,bench_adder_lanes,8
 xab_slice-1ghz,bench_conflict_free_block_cycles,512
 xab_slice-1ghz,bench_sustained_block_cycles,512
-xab_slice-1ghz,cell_area_um2,3345.1
+xab_slice-1ghz,cell_area_um2,3320.58
 xab_slice-1ghz,core_area_um2,5968.24
 xab_slice-1ghz,die_area_um2,12102.5
 xab_slice-1ghz,excepted_endpoints,0
 xab_slice-1ghz,exceptions,5
-xab_slice-1ghz,hold_slack_ns,0.019351
+xab_slice-1ghz,hold_slack_ns,0.014407
 xab_slice-1ghz,period_ns,1
-xab_slice-1ghz,power_mw,44.0478
-xab_slice-1ghz,setup_slack_ns,0.061584
+xab_slice-1ghz,power_mw,44.0305
+xab_slice-1ghz,setup_slack_ns,0.061404
 xab_slice-1ghz,synth_cells,15794
 xab_slice-1ghz,timed_endpoints,21374
-xab_slice-1ghz,wire_length_um,199837
+xab_slice-1ghz,wire_length_um,199615
 xab_slice-b0,bench_adder_lanes,8
 xab_slice-b0,bench_conflict_free_block_cycles,512
 xab_slice-b0,bench_sustained_block_cycles,517
@@ -65,21 +65,21 @@ xab_tile,wire_length_um,314817
 xab_tile-1ghz,bench_adder_lanes,8
 xab_tile-1ghz,bench_conflict_free_block_cycles,512
 xab_tile-1ghz,bench_sustained_block_cycles,512
-xab_tile-1ghz,cell_area_um2,5286.99
+xab_tile-1ghz,cell_area_um2,5306.41
 xab_tile-1ghz,conflict_free_cycles_at_8_lanes,512
 xab_tile-1ghz,core_area_um2,72321.6
 xab_tile-1ghz,die_area_um2,73656.9
 xab_tile-1ghz,excepted_endpoints,533
 xab_tile-1ghz,exceptions,19
-xab_tile-1ghz,hold_slack_ns,0.012749
+xab_tile-1ghz,hold_slack_ns,0.012535
 xab_tile-1ghz,max_delays_ns,14.9
 xab_tile-1ghz,period_ns,1
-xab_tile-1ghz,power_mw,233.757
-xab_tile-1ghz,setup_slack_ns,0.029131
+xab_tile-1ghz,power_mw,233.72
+xab_tile-1ghz,setup_slack_ns,0.0632
 xab_tile-1ghz,sustained_cycles_at_8_lanes,512
 xab_tile-1ghz,synth_cells,16064
 xab_tile-1ghz,timed_endpoints,39544
-xab_tile-1ghz,wire_length_um,327063
+xab_tile-1ghz,wire_length_um,329750
 xab_tile-b0,bench_adder_lanes,8
 xab_tile-b0,bench_conflict_free_block_cycles,512
 xab_tile-b0,bench_sustained_block_cycles,517
