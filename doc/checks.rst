@@ -86,10 +86,10 @@ and constraints. The scheduler paths are held to 0 ps there, since no respin
 of the grade is made, and the slack is reported. The tile's feed points are
 checked against both ``signoff/xab_tile-1ghz.toml`` and the compact tile's
 configuration, since the grade must drop into the compact tile's place. On
-runs slice-1g-r6 and tile-1g-r16 every one of them passes: utilization 55.53%,
-SLVT 11.54% and 2.76%, spares 3.28% and 3.35%, scheduler +146.5 ps, widest
-channel 3.75 um, 24 chains, flat setup +21.7 / +178.1 ps and hold +26.3 /
-+15.1 ps in func at SS / FF. ``make xcheck-1ghz`` fails its random-start
+runs slice-1g-r8 and tile-1g-r17 every one of them passes: utilization 55.13%,
+SLVT 11.64% and 2.92%, spares 3.30% and 3.37%, scheduler +144.7 ps, widest
+channel 3.75 um, 24 chains, flat setup +41.0 / +201.0 ps and hold +34.2 /
++1.3 ps in func at SS / FF. ``make xcheck-1ghz`` fails its random-start
 ``reset_both`` run at exactly 1.000 ns, which ``signoff/pending`` lists with
 its cause.
 

@@ -292,8 +292,8 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
      - The grade bounds this crossing to the AHB-Lite budget plus one core
        period (1,900 ps from the fabric edge), with its reason in
        ``constraints/xab_tile_1ghz_func.sdc``.
-     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF, run tile-1g-r16
-       (setup +29.1 ps, hold +12.7 ps).
+     - Sign-off ``slack`` of ``xab_tile-1ghz`` at SS and FF, run tile-1g-r17
+       (setup +63.2 ps, hold +12.5 ps).
    * - G2
      - Hanging each bank clock two levels above its leaf gains 35 to 60 ps,
        not 100, because the bank's own buffer (55 ps) stays. The bank-read
@@ -326,8 +326,8 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
        paths are held to the period and their slack is reported; the release
        notes say that change 1 would not fit the grade as a metal-only ECO
        unless that slack reaches about 120 ps.
-     - The grade's scheduler check (``make checks-1ghz``) reports +146.5 ps on
-       run slice-1g-r6, so change 1 would fit as far as the decision's timing
+     - The grade's scheduler check (``make checks-1ghz``) reports +144.7 ps on
+       run slice-1g-r8, so change 1 would fit as far as the decision's timing
        goes.
    * - G6
      - No area budget for sizing and the new synthesis: the slice has about

@@ -1422,25 +1422,25 @@ Layout of the grade
 ~~~~~~~~~~~~~~~~~~~
 
 Both levels were laid out from the grade's own synthesis, and each whole
-sign-off run passed (slice run slice-1g-r6, 28 checks; tile run tile-1g-r16,
+sign-off run passed (slice run slice-1g-r8, 28 checks; tile run tile-1g-r17,
 29 checks; ``runs/grade-slice-runs.rst``, ``runs/grade-tile-runs.rst``):
 
 ==================================  ==================  ==================
 figure                              slice               top
 ==================================  ==================  ==================
-setup at SS, 1.000 ns               +61.6 ps            +29.1 ps
-hold at FF                          +19.4 ps            +12.7 ps
-flat setup at SS / hold at FF       (in the tile)       +21.7 / +15.1 ps
-SLVT share                          11.54%              2.76%
-utilization, channels               55.53%              widest 3.75 um
-spares                              3.28%, 16.5 um      3.35%, 15.1 um
-drop, VSS / VDD                     0.31% (850 MHz)     1.85% / 1.79%
-power                               44.0 mW             233.8 mW, tile
+setup at SS, 1.000 ns               +61.4 ps            +63.2 ps
+hold at FF                          +14.4 ps            +12.5 ps
+flat setup at SS / hold at FF       (in the tile)       +41.0 / +1.3 ps
+SLVT share                          11.64%              2.92%
+utilization, channels               55.13%              widest 3.75 um
+spares                              3.30%, 16.5 um      3.37%, 14.0 um
+drop, VSS / VDD                     0.49% / 0.56%       1.79% / 1.74%
+power                               44.0 mW             233.7 mW, tile
 ==================================  ==================  ==================
 
 The slice's bank clock pins hang three levels above their leaf and arrive at
-259 to 273 ps at SS, and the bank reads into the adder keep +56.9 ps. The
-scheduler decision keeps +146.5 ps, above the 120 ps that change 1 of the
+259 to 273 ps at SS in run slice-1g-r6, and the bank reads into the adder
+keep +56.9 ps there. The scheduler decision keeps +144.7 ps, above the 120 ps that change 1 of the
 respin needs, so that change would fit this slice as a metal-only ECO as far
 as the decision's timing goes. The top's grid adds M7 straps at both side
 edges and a pair over each outer slice, and doubles the M6 width between the
@@ -1452,16 +1452,18 @@ Hold buffers by group, against release 1.1:
 group           slice 1.1  slice      compact    1 GHz top
                            1 GHz      top
 ==============  =========  =========  =========  =========
-ports           159        233        4,788      2,072
-scan chains     349        411        582        221
-SRAM            1,475      109        382        233
-slice boundary                        350        1
-other           79         29         76         11
-all             2,062      782        6,178      2,538
+ports           159        193        4,788      1,972
+scan chains     349        162        582        157
+SRAM            1,475      1          382        251
+slice boundary                        350        3
+other           79         1          76         33
+all             2,062      357        6,178      2,416
 ==============  =========  =========  =========  =========
 
-The slice's SRAM group fell with the earlier bank clock. At the top, two
-causes were removed. The hold repair reads the port references on estimated
+The slice's SRAM group fell with the earlier bank clock. Every hold repair
+of the grade pads only the ends that miss the 15 ps margin, which took the
+slice's scan chains from 411 to 162 buffers. At the top, two causes were
+removed. The hold repair reads the port references on estimated
 wires with both corners loaded: read before any wire delay, the reference
 was a spare flop 70 ps after the mean at FF, which padded the outputs and
 left the inputs short. The router's hold repair also padded ends that already

@@ -121,36 +121,39 @@ timed at 1.000 ns missed by 149.7 ps in the slice's adder lanes and by
 115.6 ps at the top's ports, and the fixes are SLVT on the lane paths, an
 earlier bank clock, placement and one crossing bound, with no change of logic.
 A review of the derivation gave findings G1 to G10 (`doc/design_review.rst`).
-Figures from the whole sign-off runs of runs slice-1g-r6 and tile-1g-r16
+Figures from the whole sign-off runs of runs slice-1g-r8 and tile-1g-r17
 (`runs/grade-slice-runs.rst`, `runs/grade-tile-runs.rst`), whose scripts and
-recorded figures are those of commit c7ae1b4 and which the release run of that
-commit reproduced, beside the compact tile of the 1.1 release run:
+recorded figures are those of commit 12648e2, beside the compact tile of the
+1.1 release run:
 
 | figure | compact (850 MHz) | 1 GHz grade |
 |---|---|---|
 | `clk_core` period (goal) | 1.176 ns | 1.000 ns (at most 1.0) |
-| setup at SS, slice / top | +27.9 / +60.4 ps | +61.6 / +29.1 ps |
-| hold at FF, slice / top | +18.3 / +17.0 ps | +19.4 / +12.7 ps |
-| flat setup at SS / hold at FF (func) | +25.2 / +17.6 ps | +21.7 / +15.1 ps |
-| static IR drop, top (VSS / VDD) | 1.81% / 1.69% | 1.85% / 1.79% |
-| power at the sustained workload (estimate) | 210.37 mW | 233.76 mW |
-| SLVT, slice / top | 1.95% / 0% | 11.54% / 2.76% |
-| slice utilization | 56.62% | 55.53% |
-| spares, slice / top | 3.17% / 3.24% | 3.28% / 3.35% |
-| hold buffers, slice / top | 2,062 / 6,178 | 782 / 2,538 |
-| top cell area with taps | 5,843 um2 | 5,599 um2 |
-| scheduler decision slack | 160.9 ps | 146.5 ps |
+| setup at SS, slice / top | +27.9 / +60.4 ps | +61.4 / +63.2 ps |
+| hold at FF, slice / top | +18.3 / +17.0 ps | +14.4 / +12.5 ps |
+| flat setup at SS / hold at FF (func) | +25.2 / +17.6 ps | +41.0 / +1.3 ps |
+| static IR drop, top (VSS / VDD) | 1.81% / 1.69% | 1.79% / 1.74% |
+| power at the sustained workload (estimate) | 210.37 mW | 233.72 mW |
+| SLVT, slice / top | 1.95% / 0% | 11.64% / 2.92% |
+| slice utilization | 56.62% | 55.13% |
+| spares, slice / top | 3.17% / 3.24% | 3.30% / 3.37% |
+| hold buffers, slice / top | 2,062 / 6,178 | 357 / 2,416 |
+| top cell area with taps | 5,843 um2 | 5,619 um2 |
+| scheduler decision slack | 160.9 ps | 144.7 ps |
 | sustained / conflict-free block | 516 / 512 cycles | 512 / 512 cycles |
 
-The top's hold repair pads only the ends that miss the 15 ps margin, which
-took its hold buffers from 5,268 to 2,538 and its flat setup from +2.1 to
-+21.7 ps (runs tile-1g-r15 and r16 in `runs/grade-tile-runs.rst`).
+Every hold repair of the grade pads only the ends that miss the 15 ps
+margin. At the top this took the hold buffers from 5,268 to 2,538 (runs
+tile-1g-r15 and r16), and in the slice from 782 to 357 (run slice-1g-r8).
+The flat hold figure is the thinnest: it reads `ing_ready` against a slice
+register as the output's reference, 29 ps after the port registers' mean
+that the sign-off takes, where the sign-off reads 45.0 ps.
 
 Power split of the grade's tile (`make tile-1ghz-power`), an estimate since
 it rests on the typical-only SRAM views: SRAMs 42.56 mW (K/V buffer) and
-138.87 mW (slice banks), clock trees 2.71 mW (top) and 6.83 mW (slices),
-registers and logic 11.86 mW (top, without hold buffers) and 30.49 mW
-(slices), hold buffers 0.44 mW.
+138.87 mW (slice banks), clock trees 2.72 mW (top) and 6.83 mW (slices),
+registers and logic 11.87 mW (top, without hold buffers) and 30.42 mW
+(slices), hold buffers 0.45 mW (run tile-1g-r17).
 
 Open in the grade: the random-start `reset_both` run of `make xcheck-1ghz`
 fails at exactly 1.000 ns, where the locked bench's reset edge can fall on a
