@@ -95,9 +95,10 @@ no ``kvl_`` beat taken outside a load, no ingress
 beat taken after the run's last query block
 ``ing_ready``, ``kvl_tready``, ``bc_valid`` and        R3
 ``drn_tvalid`` are low 5 ps after ``rst_core_n``
-falls, at every edge while it is low, and for 256
-edges after it rises (the clearing sweep), also with
-a broadcast beat held by ``bc_ready`` at the reset
+falls, at every later edge while it is low, and for
+256 edges after it rises (the clearing sweep), also
+with a broadcast beat held by ``bc_ready`` at the
+reset
 HREADYOUT high and HRESP low while ``rst_fabric_n``    R4
 is low
 control outputs never unknown once reset has acted     
@@ -129,6 +130,55 @@ The BLOCKS bound follows from the bridge. The core takes the snapshot in the
 cycle in which it raises its acknowledge, which passes two fabric stages before
 the register file registers HREADYOUT. A snapshot taken later, while one-beat
 blocks arrive in every cycle, counts beats that the bound excludes.
+
+Resets on a clock edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+A reset can change in the same time step as a clock edge, and the simulator
+may then run the checks of that edge before or after the process that drives
+the reset. Every check at a clock edge therefore reads ``rst_core_n_before``
+and ``rst_fabric_n_before``, copies of the two resets that follow them through
+a nonblocking assignment and so hold the level that stood before the time
+step. An edge is judged by that level. The edge on which ``rst_core_n`` falls
+is the last edge of the run, whose handshakes the monitors still take, and the
+fall of the four handshake outputs is judged 5 ps later by the check on the
+fall of ``rst_core_n``. The bench forgets the run on the fall of the copy,
+after the checks of that edge. At every other edge the copies equal the
+resets, so the checks judge as they did when they read the ports.
+
+The checks used to read the ports. Where ``rst_core_n`` fell on a core edge,
+the check of the core ports in reset could see the reset low and
+``kvl_tready`` still high, because the reset synchronizer's clear lands later
+in the same time step. At 1.000 ns the four-state simulator ran into this in
+the bridge sweep of ``reset_both``, which lowers ``rst_core_n`` on a fabric
+edge, and at the 2:1 ratio of the periods a fabric edge can be a core edge.
+The tile was not at fault. The monitors had the same hazard, because the run
+could be forgotten before they took a beat of that edge, and the hold rules
+of ``bc_`` and ``drn_`` read the reset too.
+
+The last stage of ``reset_both`` puts both edges of ``rst_core_n`` on core
+edges on purpose. It times the reset in half periods from a core edge, as the
+clock generator does, for the fewest whole periods that reach 8 ns (seven at
+1.176 ns, eight at 1.000 ns), with the fabric reset inside it. In run
+bench-reset-race the random-start ``reset_both`` run of the four-state
+simulator gave:
+
+==========  =============================================  ============
+period      bench that read the ports, with this stage     this bench
+==========  =============================================  ============
+1.176 ns    fails at the stage: ``core port active in      pass
+            reset: ing_ready 1 kvl_tready 0 bc_valid 1
+            drn_tvalid 0``
+1.000 ns    fails in the bridge sweep (``kvl_tready 1``)   pass
+            and at the stage (``bc_valid 1``)
+==========  =============================================  ============
+
+A copy of the RTL whose ``ing_ready`` stays high until the first core edge
+after ``rst_core_n`` falls fails ``reset_core`` and ``reset_both`` at both
+periods, with either bench in the four-state simulator and with this bench in
+Verilator. At the stage this bench gives ``core handshake output still high
+after rst_core_n fell`` 5 ps after the fall and ``core port active in reset:
+ing_ready 1`` at the next edge.
 
 Runs
 ----
@@ -192,7 +242,10 @@ reset_fabric      fabric reset in load and run (the run finishes, DONE set,    R
                   37 and QBLOCKS 1, twice
 reset_both        both resets together in load, run and drain, then START      R3, R4
                   (ERROR) and ID read in the first cycle; both in each cycle
-                  of a START and of a STALLS read
+                  of a START and of a STALLS read; last, both in the run
+                  phase with ``rst_core_n`` falling and rising on core
+                  edges, then START in the first fabric cycle (ERROR, or
+                  OKAY and a run that must finish)
 ================  ===========================================================  ==================
 
 After every reset the bench waits for CORE_RESET to read 0 and proves recovery
@@ -384,25 +437,25 @@ Results
 
 All ten runs pass on the RTL with the nine-entry slice queue
 (``xab_pkg::SLICE_QUEUE_DEPTH`` 9, ``xab_pkg::SLICE_CREDITS`` 10). The times
-are those of ``tools/sim/run_bench.sh`` on 2026-12-24, one run after another,
-9.5 s in all after a build of about four minutes on three threads.
+are those of ``tools/sim/run_bench.sh`` in run bench-reset-race, one run after
+another, 6.2 s in all after a build of about four minutes on two threads.
 
 =============  ======  ======  ===========================================================
 run            result  time    figure
 =============  ======  ======  ===========================================================
-workload       pass    0.2 s   ``sustained_block_cycles`` 516 (limit 640), ``adder_lanes`` 8
+workload       pass    0.1 s   ``sustained_block_cycles`` 516 (limit 640), ``adder_lanes`` 8
 conflict_free  pass    0.1 s   ``conflict_free_block_cycles`` 512 (limit 512)
-padding        pass    0.3 s
+padding        pass    0.2 s
 backpressure   pass    0.4 s
-fp_special     pass    0.2 s
-order          pass    0.7 s   worst-wait drain 25 cycles, reference 23; fourth-entry block
+fp_special     pass    0.3 s
+order          pass    0.5 s   worst-wait drain 25 cycles, reference 23; fourth-entry block
                                beat 14 in cycle 16; drain cases 39 and 33
-ahb            pass    2.1 s   core idle 3, 2 and 1 cycles after beat 511 is taken, with 7,
+ahb            pass    1.4 s   core idle 3, 2 and 1 cycles after beat 511 is taken, with 7,
                                8 and 9 reads of drain
-reset_core     pass    2.5 s   core reset across START: 20 ERROR, 37 OKAY
-reset_fabric   pass    1.8 s   fabric reset in START: no run after the first edge, a run
+reset_core     pass    1.6 s   core reset across START: 20 ERROR, 37 OKAY
+reset_fabric   pass    0.9 s   fabric reset in START: no run after the first edge, a run
                                after the second to fourth, in both passes
-reset_both     pass    1.2 s
+reset_both     pass    0.7 s   START in the first cycle after the core-edge stage: OKAY
 =============  ======  ======  ===========================================================
 
 The four-state run and the three random-start runs of ``tools/sim/xcheck.sh``
@@ -415,13 +468,10 @@ sustained and conflict-free blocks take 512 cycles each, coverage is 100% of
 lines and branches in the slice and 99.5% and 99.6% in the tile, and the
 mutant check kills 100% and 90% (slice) and 90% and 90% (tile) of the draw and
 of its control part, the same shares as at 850 MHz. ``make
-xcheck-1ghz`` runs ``tools/sim/xcheck.sh`` at 1.000 ns: the four-state run and
-the random-start ``reset_core`` and ``reset_fabric`` runs pass, and the
-random-start ``reset_both`` run fails (listed in ``signoff/pending``). That
-run lowers ``rst_core_n`` on a fabric edge, which at the 2:1 ratio of the two
-periods can fall on a core edge, and the bench's check on that core edge then
-reads ``kvl_tready`` before the reset synchronizer's clear in the same time
-step. It passes at 0.998 ns and 1.002 ns.
+xcheck-1ghz`` runs ``tools/sim/xcheck.sh`` at 1.000 ns. Its random-start
+``reset_both`` run failed where ``rst_core_n`` fell on a core edge (see
+`Resets on a clock edge`_), and since run bench-reset-race all four runs
+pass, as do the ten runs in Verilator at 1.000 ns.
 
 Mutants
 -------
@@ -732,7 +782,9 @@ takes it, so which younger beat passed in which cycle is inferred from the
 issue rule, not seen. The 40 ns bound of PAD_DROP is the bench's and not the
 specification's. No drop is placed in a known cycle just before a core reset,
 so the bench does not check that a drop still on its way is carried through
-that reset. The four-state run, the random-start reset runs, the scan shift, the
-mutants and the coverage run on B0 as on A0 (``make signoff``). The
+that reset. The drop and clear monitors that the patch adds read the
+reset copies of `Resets on a clock edge`_ too. The four-state run, the random-start
+reset runs, the scan shift, the mutants and the coverage run on B0 as on A0
+(``make signoff``). The
 equivalence and timing of S4 and the crossing check of S5 belong to the
 sign-off of B0.

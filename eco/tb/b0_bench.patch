@@ -203,9 +203,9 @@ diff -ruN a/tb/xab_tb_b0.sv b/tb/xab_tb_b0.sv
 +  // A drop while the fabric reset is asserted is lost, and so is one in the
 +  // next core cycles, while the core copy of that reset still holds.
 +  always @(posedge clk_core) begin
-+    if (checks_on && rst_core_n && ing_valid && ing_ready && 4 * int'(ing_row_block) + 3 >= run_enc_rows) begin
++    if (checks_on && rst_core_n_before && ing_valid && ing_ready && 4 * int'(ing_row_block) + 3 >= run_enc_rows) begin
 +      pad_drops = pad_drops + 1;
-+      if (rst_fabric_n) begin
++      if (rst_fabric_n_before) begin
 +        pad_last_ns = $realtime;
 +        if (pad_first_ns < 0.0)
 +          pad_first_ns = $realtime;
@@ -217,12 +217,12 @@ diff -ruN a/tb/xab_tb_b0.sv b/tb/xab_tb_b0.sv
 +
 +  // Clears: a STATUS write with bit 10 set, taking effect at the end of its data phase
 +  always @(posedge clk_fabric) begin
-+    if (pad_write_pending && rst_fabric_n && ahb_hwdata[10]) begin
++    if (pad_write_pending && rst_fabric_n_before && ahb_hwdata[10]) begin
 +      pad_before_clear = pad_last_ns > $realtime - PAD_DROP_WINDOW_NS && pad_last_ns > pad_fabric_up_ns;
 +      pad_first_ns = -1.0;
 +      pad_counted_ns = -1.0;
 +    end
-+    pad_write_pending = rst_fabric_n && ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite
++    pad_write_pending = rst_fabric_n_before && ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hwrite
 +                        && {ahb_haddr[7:2], 2'b00} == ADDR_STATUS;
 +  end
 +
@@ -576,7 +576,7 @@ diff -ruN a/tb/xab_tb_b0.sv b/tb/xab_tb_b0.sv
 diff -ruN a/tb/xab_tile_tb.sv b/tb/xab_tile_tb.sv
 --- a/tb/xab_tile_tb.sv
 +++ b/tb/xab_tile_tb.sv
-@@ -793,8 +793,7 @@
+@@ -806,8 +806,7 @@
      ahb_read(ADDR_STATUS, status);
      if (status[31:11] != 21'd0 || status[7:3] != 5'd0)
        fail($sformatf("STATUS %08h has reserved bits set", status));
@@ -586,7 +586,7 @@ diff -ruN a/tb/xab_tile_tb.sv b/tb/xab_tile_tb.sv
      if (status[2] && status[1:0] != PHASE_IDLE)
        fail($sformatf("PHASE reads %02b while CORE_RESET reads 1", status[1:0]));
      // PHASE may read idle for three fabric cycles after a fabric reset
-@@ -1590,9 +1589,8 @@
+@@ -1605,9 +1604,8 @@
                     drain_latency, reference_latency));
      if (reference_latency < 0 || drain_latency < 0)
        fail("no drain latency measured for the worst-wait trace");
@@ -598,8 +598,8 @@ diff -ruN a/tb/xab_tile_tb.sv b/tb/xab_tile_tb.sv
  
      // handshakes of a block that opens with x x x P P Q and nine x
      // Beat n taken in cycle n issues from n + 4. The x issue in 4, 10 and 16,
-@@ -2406,6 +2404,8 @@
-       reset_in_bridge(2, 1, cycle);
+@@ -2475,6 +2473,8 @@
+     both_resets_on_core_edges();
    endtask
  
 +  `include "xab_tb_b0.sv"
@@ -607,7 +607,7 @@ diff -ruN a/tb/xab_tile_tb.sv b/tb/xab_tile_tb.sv
    // Main
  
    initial begin
-@@ -2440,6 +2440,9 @@
+@@ -2509,6 +2509,9 @@
        "reset_core": test_reset_core();
        "reset_fabric": test_reset_fabric();
        "reset_both": test_reset_both();
