@@ -89,9 +89,9 @@ configuration, since the grade must drop into the compact tile's place. On
 runs slice-1g-r8 and tile-1g-r17 every one of them passes: utilization 55.13%,
 SLVT 11.64% and 2.92%, spares 3.30% and 3.37%, scheduler +144.7 ps, widest
 channel 3.75 um, 24 chains, flat setup +41.0 / +201.0 ps and hold +34.2 /
-+1.3 ps in func at SS / FF. ``make xcheck-1ghz`` fails its random-start
-``reset_both`` run at exactly 1.000 ns, which ``signoff/pending`` lists with
-its cause.
++1.3 ps in func at SS / FF. ``make xcheck-1ghz`` passes all four of its runs
+since the bench judges each edge by the reset level before it (run
+bench-reset-race).
 
 What each check measures
 ------------------------

@@ -155,12 +155,13 @@ it rests on the typical-only SRAM views: SRAMs 42.56 mW (K/V buffer) and
 registers and logic 11.87 mW (top, without hold buffers) and 30.42 mW
 (slices), hold buffers 0.45 mW (run tile-1g-r17).
 
-Open in the grade: the random-start `reset_both` run of `make xcheck-1ghz`
-fails at exactly 1.000 ns, where the locked bench's reset edge can fall on a
-core edge and its check races the reset synchronizer's clear in the same time
-step (listed in `signoff/pending`; the run passes at 0.998 and 1.002 ns and in
-the sign-off's own bench). It is the one step that failed in the release run
-of all seven configurations. Known limits are in `doc/release.rst`.
+The random-start `reset_both` run of `make xcheck-1ghz` failed at exactly
+1.000 ns, where the bench's check on a core edge read `rst_core_n` in the same
+time step as the edge on which it fell. Every check at a clock edge now reads
+the reset level that stood before it, and `reset_both` puts both edges of
+`rst_core_n` on core edges on purpose (run bench-reset-race,
+`runs/bench-reset-race.rst`); all four-state runs pass at both periods.
+Known limits are in `doc/release.rst`.
 
 ## Status
 
