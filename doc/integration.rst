@@ -104,9 +104,9 @@ passed, and the run took 2 minutes. The compact tile's views of record were
 built by ``make handoff-compact`` in the checkout of the 1.1 release run,
 commit 6463741, from its databases (``runs/release-r4-signoff.rst``), and
 every read-back check passed. The 1 GHz grade's views of record were built by
-``make handoff-1ghz`` in the checkout of the 1.2 release run, commit c7ae1b4,
-from its databases, whose layouts equal runs slice-1g-r6 and tile-1g-r16
-(``runs/release-r6-signoff.rst``), and all 12 read-back checks passed.
+``make handoff-1ghz`` in the checkout of the 1.2 release run, commit a9c3a63,
+from its databases, whose layouts equal runs slice-1g-r8 and tile-1g-r17
+(``runs/release-r7-signoff.rst``), and all 12 read-back checks passed.
 
 ========  ==============  =====================  ========  ==================================
 revision  level           database               commit    run
@@ -117,8 +117,8 @@ B0        ``xab_slice``   slice ECO              e8362b6   release run, ``make h
 B0        ``xab_tile``    tile ECO               e8362b6   release run, ``make handoff-b0``
 compact   ``xab_slice``   final slice layout     6463741   1.1 release run, ``make handoff-compact``
 compact   ``xab_tile``    final compact layout   6463741   1.1 release run, ``make handoff-compact``
-1ghz      ``xab_slice``   final 1 GHz slice      c7ae1b4   1.2 release run, ``make handoff-1ghz``
-1ghz      ``xab_tile``    final 1 GHz tile       c7ae1b4   1.2 release run, ``make handoff-1ghz``
+1ghz      ``xab_slice``   final 1 GHz slice      a9c3a63   1.2 release run, ``make handoff-1ghz``
+1ghz      ``xab_tile``    final 1 GHz tile       a9c3a63   1.2 release run, ``make handoff-1ghz``
 ========  ==============  =====================  ========  ==================================
 
 The A0 layouts of the release run equal those of the A0 run of record
@@ -400,9 +400,9 @@ ports                       budget        compact, setup      1 GHz, setup
 ``ahb_``, ``rst_fabric_n``  900 ps        met                 met
 ==========================  ============  ==================  ==================
 
-The tile's worst setup slack is +29.1 ps at SS and its worst hold slack
-+12.7 ps at FF (sign-off of run tile-1g-r16), and the clock of ``clk_core``
-arrives at the registers 0.427 ns after the pin at SS (0.536 ns in the
+The tile's worst setup slack is +63.2 ps at SS and its worst hold slack
++12.5 ps at FF (sign-off of run tile-1g-r17), and the clock of ``clk_core``
+arrives at the registers 0.453 ns after the pin at SS (0.536 ns in the
 compact tile). The timing models give the insertion delays of each corner.
 
 Power at the sustained workload, as the sign-off report gives it with the
@@ -413,17 +413,17 @@ part                                               compact        1 GHz
 =================================================  =============  =============
 SRAMs of the K/V buffer                            39.34 mW       42.56 mW
 SRAMs of the slices (32 banks)                     125.89 mW      138.87 mW
-clock tree, top                                    2.26 mW        2.71 mW
+clock tree, top                                    2.26 mW        2.72 mW
 clock trees, slices                                5.94 mW        6.83 mW
-registers and logic, top, without hold buffers     10.00 mW       11.86 mW
-registers and logic, slices                        26.01 mW       30.49 mW
-hold buffers, top                                  0.92 mW        0.44 mW
-tile                                               210.37 mW      233.76 mW
-static drop, VSS and VDD                           1.81%, 1.69%   1.85%, 1.79%
+registers and logic, top, without hold buffers     10.00 mW       11.87 mW
+registers and logic, slices                        26.01 mW       30.42 mW
+hold buffers, top                                  0.92 mW        0.45 mW
+tile                                               210.37 mW      233.72 mW
+static drop, VSS and VDD                           1.81%, 1.69%   1.79%, 1.74%
 =================================================  =============  =============
 
 The compact figures come from the 1.1 release run, the grade's from the
-whole sign-off runs of slice-1g-r6 and tile-1g-r16. Every row rests on the
+whole sign-off runs of slice-1g-r8 and tile-1g-r17. Every row rests on the
 typical-only SRAM views and is an estimate. Plan your supply for the grade's
 figure where both parts are used.
 

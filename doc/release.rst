@@ -1,8 +1,8 @@
 Releases
 ========
 
-Release 1.2, in preparation
----------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds the 1 GHz grade, a drop-in for the compact tile with
 ``clk_core`` at 1.000 ns: the same outline (160.002 x 460.35 um), pins, feed
@@ -10,50 +10,54 @@ points and slice outline, the A0 RTL, and both levels synthesized and laid out
 again in their own build folders (``flow/xab_slice_1ghz``,
 ``flow/xab_tile_1ghz``), so no released stage is redone for it. No B0 is made
 of the grade. The specification derives the grade in *1 GHz grade*, and
-``doc/design_review.rst`` gives the review findings G1 to G10.
+``doc/design_review.rst`` gives the review findings G1 to G10. The testbench
+of 1.2 judges every check at a clock edge by the reset level that stood before
+that edge (*Verification of the tile*, *Resets on a clock edge*), so the
+four-state runs of the grade pass.
 
 ==============  ======================  ======================================
 layout          configuration           sign-off run
 ==============  ======================  ======================================
-1 GHz slice     ``xab_slice-1ghz``      slice-1g-r6, SIGNOFF PASS, 28 checks
-1 GHz tile      ``xab_tile-1ghz``       tile-1g-r16, SIGNOFF PASS, 29 checks
+1 GHz slice     ``xab_slice-1ghz``      slice-1g-r8, SIGNOFF PASS, 28 checks
+1 GHz tile      ``xab_tile-1ghz``       tile-1g-r17, SIGNOFF PASS, 29 checks
 ==============  ======================  ======================================
 
 Both whole sign-off runs were made in the working tree on the layouts of
 those runs, with the goals ``period_ns`` at most 1.0 and, at the tile,
-``die_area_um2`` at most 73,657. One ``make signoff SIGNOFF_RELEASE=1`` from a
-clean checkout of commit c7ae1b4 with an empty build folder then built all
-seven configurations and gave SIGNOFF PASS with the release bars on every one
-of them, the grade included, each figure within 2% of ``runs/signoff.csv``
-and the tile's layout equal to run tile-1g-r16 (``runs/release-r6-signoff.rst``,
-97 minutes). 31 of its 32 steps passed. Release 1.2 is not declared, because
-the grade's four-state run below failed in it, as it did in the earlier run of
-commit d594812 (``runs/release-r5-signoff.rst``).
+``die_area_um2`` at most 73,657. **Release 1.2 is commit a9c3a63.**
+One ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of that commit
+with an empty build folder built all seven configurations and gave SIGNOFF
+PASS with the release bars on every one of them, each figure within 2% of
+``runs/signoff.csv``, and passed all 32 of its steps with ``signoff/pending``
+empty (``runs/release-r7-signoff.rst``, 134 minutes). It rebuilt the grade's
+slice and tile to the same layouts as runs slice-1g-r8 and tile-1g-r17.
+``make model`` passed on the same commit. The grade's views of record come
+from ``make handoff-1ghz`` in that checkout (``doc/integration.rst``).
 
-Open items and known limits of the grade:
+Known limits of the grade:
 
-- The random-start ``reset_both`` run of the four-state check fails at exactly
-  1.000 ns (``signoff/pending``). The bench lowers ``rst_core_n`` on a fabric
-  edge, which at the 2:1 clock ratio can fall on a core edge, and its check on
-  that edge reads ``kvl_tready`` before the reset synchronizer's clear in the
-  same time step. All four runs pass at 0.998 and 1.002 ns, and the bench's
-  ``reset_both`` passes at 1.000 ns in the sign-off's simulator. The bench is
-  the locked one and is not changed.
-- The top keeps 2,538 hold buffers, 2,072 of them at the ports, against 6,178
-  in the compact tile. The hold repair now pads only the ends that miss the
-  15 ps margin, so the rest is what the sign-off needs: each input launches
-  at the early clock of its reference register and is captured at the late
-  clock of its own, and the 5% derates alone ask some 25 ps at FF. The
-  compact tile of 1.1 keeps its padding, since its scripts stay as released.
-  So does the grade's slice (782 hold buffers), whose routed repair runs the
-  slice's hook that A0 shares.
-- The worst hold slack of the top is +12.7 ps at FF, at a K/V SRAM's write
-  pin, 2.3 ps under the layout's 15 ps aim, because the router's reading of
-  the routed wires differs from the sign-off's by a few picoseconds. The
-  8 ps hold uncertainty is met in full.
-- The drop is 1.85% (VSS) of the top's 2%, at the north-west corner of the
-  north band. A third M7 pair in each column took it to 1.83% (run
-  tile-1g-r8), but moved the placement and the ingress tree's lead.
+- The top keeps 2,416 hold buffers, 1,972 of them at the ports, against 6,178
+  in the compact tile, and the slice 357 against 2,062 in the slice of 1.1.
+  Every hold repair of the grade pads only the ends that miss the 15 ps
+  margin, so the rest is what the sign-off needs: each input launches at the
+  early clock of its reference register and is captured at the late clock of
+  its own, and the 5% derates alone ask some 25 ps at FF. The slice's direct
+  scan hops keep about 13 ps at FF and are padded to the margin. The compact
+  tile and the slice of 1.1 keep their padding, since their scripts stay as
+  released.
+- The worst hold slack is +14.4 ps at FF in the slice (a bank address pin)
+  and +12.5 ps at the top (an ingress input), under the layouts' 15 ps aim,
+  because the router's reading of the routed wires differs from the sign-off's
+  by a few picoseconds. The 8 ps hold uncertainty is met in full.
+- Flat hold at FF is +1.3 ps (func) and +0.7 ps (shift), both at
+  ``ing_ready``. The flat check takes as the output's reference a slice
+  register 29 ps after the port registers' mean that the sign-off uses, which
+  reads 45.0 ps at that output.
+- The drop is 1.79% (VSS) of the top's 2%. A third M7 pair in each column
+  took it lower in an earlier run (tile-1g-r8), but moved the placement and
+  the ingress tree's lead.
+- The ingress registers' early clock is set before routing on estimates,
+  which moved by up to 25 ps from run to run.
 - Power and drop rest on the typical-only SRAM views and are estimates.
 
 Release 1.1

@@ -78,3 +78,5 @@ tile-1g-r16,final,29.1,0,12.7,0,0,5599.2
 tile-1g-r17,final,63.2,0,12.5,1,0,5618.6
 release-r5-tile-1ghz,final,10.2,0,17.6,0,0,5734.1
 release-r6-tile-1ghz,final,29.1,0,12.7,0,0,5599.2
+release-r7-slice-1ghz,final,61.4,0,14.4,3,0,3393.4
+release-r7-tile-1ghz,final,63.2,0,12.5,1,0,5618.6

@@ -14,15 +14,19 @@ and an AHB-Lite register file on its own 500 MHz clock.
 <img src="doc/figures/xab_tile_compact_final.png" alt="routed compact tile, release 1.1" height="388">
 <img src="doc/figures/xab_tile_1ghz_final.png" alt="routed 1 GHz tile" height="388">
 
-The 1 GHz grade (release 1.2, in preparation) lays out the compact tile again
-for a 1.000 ns core clock on the same outline, pins and feed points: both of
-its configurations, `xab_slice-1ghz` and `xab_tile-1ghz`, give SIGNOFF PASS in
-whole sign-off runs, and every own check of the grade passes except one
-four-state reset run (see *1 GHz grade* below). One clean-checkout `make
-signoff SIGNOFF_RELEASE=1` of commit c7ae1b4 gave SIGNOFF PASS with the
-release bars on all seven configurations and passed 31 of its 32 steps
-(`runs/release-r6-signoff.rst`); release 1.2 is not declared, because the
-grade's four-state run failed in it.
+Release 1.2 adds the 1 GHz grade, which lays out the compact tile again for
+a 1.000 ns core clock on the same outline, pins and feed points. **Release
+1.2 is commit a9c3a63**: one `make signoff SIGNOFF_RELEASE=1` from a clean
+checkout of that commit with an empty build folder built and signed off all
+seven configurations (`xab_slice` 29 checks, `xab_tile` 30, `xab_slice-b0`
+30, `xab_tile-b0` 31, `xab_tile-compact` 30, `xab_slice-1ghz` 29,
+`xab_tile-1ghz` 30) with the release bars, and passed all 32 of its steps,
+every own check and the four-state runs of every configuration included, with
+`signoff/pending` empty (134 minutes on 15 cores,
+`runs/release-r7-signoff.rst`). Its figures equal those recorded in
+`runs/signoff.csv` within the record check's 2%, and the grade's layouts are
+those of runs slice-1g-r8 and tile-1g-r17 to the bit. Later commits change
+only documents and run records.
 
 Release 1.1 adds a third layout, the compact tile: the same RTL and the same
 signed-off slices on an outline of 160.002 x 460.35 um, 73,657 um2 against
@@ -34,10 +38,10 @@ build folder built and signed off all five configurations (`xab_slice` 29
 checks, `xab_tile` 30, `xab_slice-b0` 30, `xab_tile-b0` 31, `xab_tile-compact`
 30) with every own check, in 141 minutes on 15 cores
 (`runs/release-r4-signoff.rst`). Every figure below comes from that run, and
-each equals the one recorded in `runs/signoff.csv`. Later commits add the
-1 GHz grade in build stages of its own, and the 1.2 release run of commit
-c7ae1b4 rebuilt the five released configurations with every figure within the
-record check's 2% of `runs/signoff.csv`.
+each equals the one recorded in `runs/signoff.csv`. Release 1.2 adds the
+1 GHz grade in build stages of its own, and its release run rebuilt the five
+released configurations with every figure within the record check's 2% of
+`runs/signoff.csv`.
 
 Release 1.0 ships two revisions, both **signed off**: A0, and the metal-only
 respin B0 made from the routed A0 by ECO scripts. One `make signoff
@@ -114,7 +118,7 @@ the typical-only SRAM views and is an estimate:
 | hold buffers, top | 1.22 mW | 0.92 mW |
 | tile | 210.43 mW | 210.37 mW |
 
-## 1 GHz grade (release 1.2, in preparation)
+## 1 GHz grade (release 1.2)
 
 The grade is derived in the specification (*1 GHz grade*): the 1.1 layouts
 timed at 1.000 ns missed by 149.7 ps in the slice's adder lanes and by
@@ -123,7 +127,8 @@ earlier bank clock, placement and one crossing bound, with no change of logic.
 A review of the derivation gave findings G1 to G10 (`doc/design_review.rst`).
 Figures from the whole sign-off runs of runs slice-1g-r8 and tile-1g-r17
 (`runs/grade-slice-runs.rst`, `runs/grade-tile-runs.rst`), whose scripts and
-recorded figures are those of commit 12648e2, beside the compact tile of the
+recorded figures are those of commit 12648e2 and which the 1.2 release run of
+commit a9c3a63 rebuilt to the same layouts, beside the compact tile of the
 1.1 release run:
 
 | figure | compact (850 MHz) | 1 GHz grade |
@@ -171,18 +176,18 @@ Known limits are in `doc/release.rst`.
 | A0 `xab_slice` | SIGNOFF PASS in the run of record (commit 4dc6e5e) and with the release bars (commit e8362b6) |
 | A0 `xab_tile` | SIGNOFF PASS in the run of record (commit 4dc6e5e) and with the release bars (commit e8362b6), feed points of the specification |
 | own checks | utilization, channels, SLVT, spares, feed points, scan shift through all 24 chains, flat timing in both modes at SS and FF, scheduler slack, four-state reset run, queue proof: all pass in the run of record and in the release run |
-| bench | 10 runs; the release run's mutant check gives tile 90% of the draw and 90% of the control draw, slice 100% and 90% (survivors and reasons in `doc/verification.rst`) |
-| protocol models | both pass (`make model`) |
+| bench | 10 runs, every check judged at a clock edge by the reset level before it; the 1.2 release run's mutant check gives tile 90% of the draw and 90% of the control draw, slice 100% and 90%, as in 1.1 (survivors and reasons in `doc/verification.rst`) |
+| protocol models | both pass (`make model`, run on the release commit a9c3a63) |
 | B0 `xab_slice` | SIGNOFF PASS in the release run (commit e8362b6), frozen included; proved equal to the patched RTL; 13 gates and 4 flops from three spare groups, every A0 cell kept, XOR below M1 empty |
 | B0 `xab_tile` | SIGNOFF PASS in the release run (commit e8362b6; setup +47.5 ps, hold +17.3 ps); proved equal to the patched RTL; 26 gates, 8 flops and a buffer from four spare groups by the register file, every A0 cell kept, XOR below M1 empty, scan shift of all 24 chains passes |
 | B0 bench | `make b0-tb`: the ten A0 runs and `pass_over`, `pad_drop` pass on B0; the B0 runs fail on A0 as they must; mutants on B0: slice 100% and 85%, tile 86.7% and 90% (release run) |
 | spare-cell maps | `runs/b0-slice-spares.csv`, `runs/b0-tile-spares.csv` (generated by `eco/spare_map.py`) |
-| release | 1.0 at commit e8362b6 (four configurations); 1.1 at commit 6463741: `signoff run --release` passes on all five configurations in one clean-checkout run; `signoff/pending` is empty |
+| release | 1.0 at commit e8362b6 (four configurations); 1.1 at commit 6463741 (five); 1.2 at commit a9c3a63 (seven): `signoff run --release` passes on every configuration in one clean-checkout run; `signoff/pending` is empty |
 | hand-off views | `make handoff` and `make handoff-b0` build and read back every view of both levels and revisions; the views of record and their runs are listed in `doc/integration.rst` |
 | compact `xab_tile` | SIGNOFF PASS with the release bars in the 1.1 release run (commit 6463741; 30 checks, goal `die_area_um2` 73,657 of at most 74,000); `make checks-compact`, `make compact-equiv` and `make handoff-compact` pass |
-| 1 GHz `xab_slice-1ghz` | SIGNOFF PASS in a whole run (run slice-1g-r6, 28 checks) and with the release bars in the release run of commit c7ae1b4; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
-| 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r16, 29 checks, goals period 1.0 ns and die area 73,657 um2) and with the release bars in the release run of commit c7ae1b4; equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
-| open | the grade's four-state `reset_both` run at 1.000 ns (`signoff/pending`), the one failed step of the 1.2 release runs (commits d594812 and c7ae1b4), so 1.2 is not declared; the known limits (typical-only SRAM views, mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
+| 1 GHz `xab_slice-1ghz` | SIGNOFF PASS in a whole run (run slice-1g-r8, 28 checks) and with the release bars in the 1.2 release run (commit a9c3a63); equivalence, `make checks-1ghz`, `make handoff-1ghz` pass |
+| 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r17, 29 checks, goals period 1.0 ns and die area 73,657 um2) and with the release bars in the 1.2 release run (commit a9c3a63); equivalence, `make checks-1ghz`, the four-state runs at 1.000 ns, `make handoff-1ghz` pass |
+| open | no sign-off item; the known limits (typical-only SRAM views, so power, IR drop and slack at the SRAMs are estimates; the grade's thin flat hold at `ing_ready`; mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
 
 ## Building and testing
 
@@ -209,7 +214,7 @@ sign-off: only its SIGNOFF PASS counts.
 
 - `doc/spec.rst`: the specification, with the floorplan and clocking
 - `doc/interface.rst`: ports and registers, for verification and integration
-- `doc/release.rst`: releases 1.0 and 1.1 and the 1 GHz grade of 1.2, their revisions and layouts, sign-off and known limits
+- `doc/release.rst`: releases 1.0, 1.1 and 1.2 (the 1 GHz grade), their revisions and layouts, sign-off and known limits
 - `doc/integration.rst`: the integrator's guide: placement, pins, clocks and resets, port budgets, power, scan, and the hand-off views
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/verification.rst`: the test plan and its results
