@@ -103,3 +103,20 @@ expected verdict:
 The run took 37 minutes longer than the run of commit c7ae1b4
 (``runs/release-r6-signoff.rst``); the whole sign-off runs of the tiles took
 most of it (``xab_tile`` 1,095 s against 718 s), with the same checks.
+
+Run table
+---------
+
+For this release every empty cell of ``runs/runs.csv`` was filled from the
+run's own record or set to ``not measured``: four areas came from records
+(tile-r17, release-r3-tile, release-r4-slice, release-r4-compact), and 63
+cells stay unmeasured, for runs that stopped before routing, records that
+give no overflow or area, and release runs whose area no record gives. A
+script run over the table showed 79 rows of 8 columns and no empty cell,
+and failed on a copy with one cell emptied. Some cells that were filled
+before have no record behind them and were left as they are: slice-r1's
+overflow of 3 (its record says global routing was clean), slice-r11 and
+slice-r13, which repeat the figures of slice-r10 and slice-r14, the release
+slices' overflow of 0, tile-r8's stage, tile-r17's DRC count (its record
+says DRC was not run again), tile-r2, r3, r6b and r10's timing or area, and
+some overflow and area cells of slice-r2, r4, r12, r14 and r18.
