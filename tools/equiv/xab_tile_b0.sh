@@ -14,7 +14,7 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 rm -rf "$work"
 mkdir -p "$work/in"
 libs=""
-for vt in RVT LVT; do
+for vt in ${EQUIV_THRESHOLDS:-RVT LVT}; do
   for file in "$lib_dir"/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*; do
     libs="$libs $file"
   done
