@@ -9,7 +9,9 @@ changes. C1 to C6 come from a review of the built design at closure, and P1 to P
 a review of the compact outline of release 1.1 against the requirements and
 the first routed compact layout (run compact-r2). G1 to G10 come from a review of
 the derivation of the 1 GHz grade (*1 GHz grade*) against the requirements and
-the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
+the release 1.1 layouts timed at 1.000 ns. B1 to B4 come from a review of the
+derivation of the grade's respin (*Respin B0 of the grade*) against the
+requirements and the grade's routed layouts, before the respin was run. Each fix is written into the
 *Specification of the tile*, in the section named in the table. No requirement was eased.
 
 .. list-table::
@@ -360,6 +362,54 @@ the release 1.1 layouts timed at 1.000 ns. Each fix is written into the
      - low
      - The flat figures are marked as timed on the flow's own parasitics.
      - The grade's flat timing (``make checks-1ghz``).
+   * - B1
+     - The count path's expectation (+25 to +45 ps at SS) left out the longest
+       new net. The NAND2 of ``younger_free`` falls in group 27 and drives hold
+       gates in groups 27, 29 and 28, about 27 um of wire against 18 um in the
+       1.0 respin, where the same gate took 69 ps into 3.9 fF, which costs some
+       12 to 15 ps more. Term by term the count paths come to about +15 to
+       +25 ps. The cost was also taken against entry 1's term while the 1.0
+       worst count path ends through entry 2's (107.8 ps, not about 100 ps).
+     - medium
+     - The cost is worked term by term with the longer net and the earlier
+       clock of the count flops: 120 to 130 ps, leaving +10 to +40 ps on the
+       count paths. A miss is fixed with spare cells and routing only.
+     - The grade's slice respin run and its timing check
+       (``make slice-1ghz-b0-checks``), then its sign-off.
+   * - B2
+     - The top's core-side expectation (+100 ps, wrong under +80 ps) took only
+       the 176 ps of period from the 1.0 figure. In the grade's A0 the send
+       nets arrive at 1,004 ps (1,130 ps in 1.0), the pending flop's clock at
+       505 ps (474 ps) and the drop gates stand 52 um from the send drivers (83
+       um), so the path keeps about +250 ps and a real loss of 150 ps would pass
+       unseen.
+     - low
+     - The expectation is +240 to +260 ps, and under +200 ps shows the
+       derivation wrong.
+     - The grade's tile respin run and its timing check
+       (``make tile-1ghz-b0-checks``), then its sign-off.
+   * - B3
+     - The new flops' hold expectation quoted about 13 ps for a direct scan hop
+       on one leaf in slice-1g-r8, where the 4,386 such hops keep +15.0 ps at
+       least and +28.2 ps on average at FF. The stated mend, another place in the
+       chain, has no means in the change script, which places a flop in the
+       chain by leaf and distance alone.
+     - low
+     - The expectation is +15 to +28 ps, and the section says that a miss would
+       need a change to the script.
+     - The respin timing check at FF (scan input and output hold of each new
+       flop) and the sign-off's hold at both levels.
+   * - B4
+     - The bounds compared the count path with the sign-off's +61.4 ps, while
+       the term figures come from the respin's own timing check, in which the
+       grade's A0 reads +45.3 ps (``dr_data[33]``) and +47.1 ps (adder). A
+       count path at +46 to +55 ps would meet the bound without being the
+       worst path.
+     - low
+     - Every bound is given on the timing check's basis, with the upper bound
+       at +50 ps.
+     - The grade's slice respin timing check, which reports the level's worst
+       slack beside the respin paths.
 
 Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
 agree that QN is the inverse of the selected input, so the chains invert as

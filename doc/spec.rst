@@ -1352,8 +1352,8 @@ The scheduler decision keeps 7.9 ps at 1.000 ns in the release 1.1 slice
 (``u_sched.flight_group[4]`` into ``bank_address[14]``). Change 1 of the
 respin needs about 120 ps there (*Metal-only respin B0*), so it would fit a
 slice of this grade by a metal-only ECO only if the layout gained 112 ps on
-those paths. The grade carries A0's function and no B0 of it is made, so the
-grade holds these paths to the period alone and reports their slack.
+those paths. The grade is laid out with A0's function and holds these paths
+to the period alone. Its B0 is derived in *Respin B0 of the grade*.
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -1440,9 +1440,9 @@ power                               44.0 mW             233.7 mW, tile
 
 The slice's bank clock pins hang three levels above their leaf and arrive at
 259 to 273 ps at SS in run slice-1g-r6, and the bank reads into the adder
-keep +56.9 ps there. The scheduler decision keeps +144.7 ps, above the 120 ps that change 1 of the
-respin needs, so that change would fit this slice as a metal-only ECO as far
-as the decision's timing goes. The top's grid adds M7 straps at both side
+keep +56.9 ps there. The scheduler decision keeps +144.7 ps, above the
+120 ps reserve of change 1, and *Respin B0 of the grade* derives what B0
+leaves of it. The top's grid adds M7 straps at both side
 edges and a pair over each outer slice, and doubles the M6 width between the
 north band's pairs, on the same feed points.
 
@@ -1473,3 +1473,120 @@ gone. The ports keep what the sign-off needs: each input launches at the
 early clock of its reference register and is captured at the late clock of
 its own, so the 5% derates alone ask some 25 ps at FF before the 8 ps
 uncertainty, the flop's hold and the margin.
+
+Respin B0 of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+B0 of the grade is made from the signed-off databases of runs slice-1g-r8 and
+tile-1g-r17 by the same change scripts, with sign-off configurations of its
+own (``xab_slice-1ghz-b0``, ``xab_tile-1ghz-b0``) on the grade's limits. The
+net finder finds every net of both changes in the grade's routed netlists. In
+the slice the issue of any window entry survives in true polarity, so the
+pass-over event is taken by the XOR2, where the 1.0 slice needed the NOR2.
+
+Each change is anchored at the mean centre of the cells that drive its nets
+(the eligible terms of window entries 1 to 3 in the slice, and
+``status_write``, ``read_load``, ``offset_status`` and the D input of
+``u_regs.hrdata_q[10]`` at the top). Every gate and flop is taken from the
+nearest group that still holds a free cell of its type, by the sum of the x
+and y distances from the anchor to the mean centre of the group's cells. The
+distances below were measured that way on the routed DEFs, between cell
+centres from the cells' LEF sizes, and the groups are those that the rule
+takes. On the 1.0 databases the same measurement gives exactly the groups of
+run b0-r2. Change 1 needs three groups and change 2 four, as in 1.0:
+
+=========================  ================  ==========================  ===================
+layout                     anchor (um)       groups taken (um)           next groups (um)
+=========================  ================  ==========================  ===================
+1.0 slice (b0-r2)          (31.99, 172.40)   29 (5.0), 55 (9.9),         27 (13.1),
+                                             31 (11.0)                   30 (16.6)
+grade slice (slice-1g-r8)  (23.06, 169.97)   27 (7.4), 29 (8.5),         1 (17.6),
+                                             28 (14.2)                   0 (19.6)
+1.0 top (b0-r2)            (27.32, 469.39)   77 (3.6), 116 (7.1),        82 (11.4),
+                                             1 (7.9), 0 (10.1)           111 (16.7)
+grade top (tile-1g-r17)    (34.32, 454.81)   87 (1.8), 1 (2.2),          74 (14.6),
+                                             0 (4.5), 77 (14.5)          84 (14.9)
+=========================  ================  ==========================  ===================
+
+In the grade's slice the count flops fall in group 29 and the count gates in
+group 27, 15.9 um apart (11.8 um in 1.0), and the hold gate of entry 3 in
+group 28, 11.7 um east of the decision gates. The two groups reserved at the
+scheduler's centre stand 17.6 and 19.6 um north and are not taken, as in
+1.0. At the top the core side of change 2 fills groups 87, 1 and 0 within
+4.5 um, and group 77 takes only fabric-side cells (the status read gates,
+the first synchronizer gate and two fabric flops).
+
+The cost of change 1 was measured on the 1.0 layouts of run b0-r2 and the
+grade's A0 of run slice-1g-r8, timed at SS in ``func`` with their extracted
+parasitics. Each figure is the worst setup slack of the paths through the
+named net:
+
+==================================  ==========  ==========  ==========
+path through                        1.0 A0      1.0 B0      grade A0
+==================================  ==========  ==========  ==========
+eligible term of entry 1            +185.0 ps   +136.3 ps   +144.7 ps
+eligible term of entry 2            +192.9 ps   +134.3 ps   +157.6 ps
+eligible term of entry 3            +250.5 ps   +190.5 ps   +196.2 ps
+count gates into the hold gates                 +85.1 ps
+==================================  ==========  ==========  ==========
+
+The worst decision path of the 1.0 A0 (+160.9 ps, sign-off of record) does
+not pass through the gated terms. The hold gate costs 49 to 60 ps on those
+terms, for one AND2 and the detour to its group. The worst respin path of B0
+starts at a count flop and passes the count gates and the NAND2 of
+``younger_free``, so it reaches the hold gates 45 ps after the eligible terms.
+It ends through entry 2's hold gate (+85.1 ps, entry 1's gives +85.7 ps), so
+it costs 107.8 ps against A0's path through the same term and 76 ps against
+A0's worst decision path.
+
+These are gate and wire delays, so the cost in picoseconds carries over to
+1.000 ns, with three corrections. The spare cells are the same RVT cells, but
+the grade's window logic in front of the eligible terms is faster (the driver
+of entry 1's term is an SLVT cell) and reaches the term 24 ps earlier, 14 ps
+of it from the earlier clock. The count flops gain the earlier clock too
+(316 ps against 329 ps at SS), but not the faster logic. The count flops
+stand 4 um farther from their gates, and the hold gate of entry 3 3 um
+farther from its term. The longest new net is ``younger_free``: its NAND2 in
+group 27 drives hold gates in groups 27, 29 and 28, about 27 um of wire
+against 18 um in 1.0, where the same NAND2 took 69 ps into 3.9 fF, so it
+adds some 12 to 15 ps. Term by term, the 1.0 count paths less the grade's
+shorter time to each term, plus the 12.5 ps of earlier clock, give +34.8 ps
+(entry 1) and +39.6 ps (entry 2) before the longer net, and about +15 to
++25 ps with it. Change 1 therefore costs 120 to 130 ps on the grade's worst
+decision path. The paths through the count gates should keep +10 to +40 ps
+at SS, and the paths through the eligible terms alone +80 to +95 ps.
+
+The slice is judged as any layout of the grade: setup slack positive at SS at
+1.000 ns with the 35 ps uncertainty, and hold positive at FF. The bounds
+below are read on one basis, the respin's own timing check
+(``eco/b0_timing.tcl``), in which the grade's A0 reads +45.3 ps at its worst
+path (``dr_data[33]``) and +47.1 ps at its worst adder path, where the
+sign-off reads +61.4 ps. The count path then becomes the slice's worst setup
+path, where the 1.0 B0 kept A0's +27.9 ps. A respin path over +50 ps at SS,
+or a worst respin path that does not start at a count flop, shows that this
+derivation is wrong. A respin path under 0 ps misses timing, and is fixed at
+its cause with spare cells and routing only (a nearer group for the NAND2 of
+``younger_free``, or its net on higher layers).
+
+At the top, the worst respin path of the 1.0 B0 (+274.1 ps, run b0-r2) runs
+through the core-side drop detection into the pending flop, with 168 ps of
+change logic from the send nets to its D input. In the grade's A0 the send
+nets arrive at 1,004 ps at SS at 1.000 ns (1,130 ps in 1.0 at 1.176 ns),
+because the ingress registers take an early clock and faster logic, and the
+pending flop's capture clock in group 87 arrives at 505 ps (474 ps in 1.0).
+The drop gates stand about 52 um from the send drivers, against 83 um in
+1.0. The core side should therefore keep +240 to +260 ps at SS, not the
+period's difference alone. The fabric side keeps its 2.000 ns period and
+several hundred picoseconds of slack, and group 77 adds only a few
+picoseconds of wire to the status read. A core-side figure under +200 ps
+shows that the derivation is wrong.
+
+The new flops held +24.2 ps (slice) and +18.1 ps (top) at FF in the 1.0 B0
+(run b0-r2), the worst at their scan inputs. The change adds no hold buffer.
+In slice-1g-r8 the 4,386 direct ``QN`` to ``SI`` hops between flops of one
+leaf keep +15.0 ps at least and +28.2 ps on average at FF, and the 319 hops
+between leaves +15.6 ps at least, so the new flops should keep +15 to +28 ps.
+The scan insertion of the change script takes its place in the chain by the
+leaf and the distance alone and has no way to skip a place, so a scan input
+that missed hold would need a change to the script, which is not expected
+from these figures.
