@@ -48,12 +48,32 @@ if {[info exists ::eco_net(eligible_any)]} {
   } $place
 }
 
-set flops [build_flops {
+set flop_table {
   pass   pass_next   pass_n
   oldest oldest_next oldest_n
   count0 count0_next count0_n
   count1 count1_next count1_n
-} $place]
+}
+
+# Take the flops in the order of ECO_FLOP_ORDER where it is set, nearest group first
+# A layout whose nearest group holds only two flops gives them to the flops that start the
+# longest chain (pass and count0 into the carry gate), so that chain keeps a short first wire.
+if {[info exists ::env(ECO_FLOP_ORDER)]} {
+  set ordered {}
+  foreach role $::env(ECO_FLOP_ORDER) {
+    set index [lsearch -exact $flop_table $role]
+    if {$index < 0 || $index % 3 != 0} {
+      utl::error ECO 12 "ECO_FLOP_ORDER names $role, which is not a flop of change 1."
+    }
+    lappend ordered {*}[lrange $flop_table $index [expr {$index + 2}]]
+  }
+  if {[llength $ordered] != [llength $flop_table] ||
+      [llength [lsort -unique $::env(ECO_FLOP_ORDER)]] != [llength $::env(ECO_FLOP_ORDER)]} {
+    utl::error ECO 13 "ECO_FLOP_ORDER must name each flop of change 1 once."
+  }
+  set flop_table $ordered
+}
+set flops [build_flops $flop_table $place]
 
 # Clock the flops from the core tree and stitch them into the core chains
 foreach flop $flops {
