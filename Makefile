@@ -24,6 +24,7 @@ include scripts/hold_groups.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/eco_layout.mk
+include eco/eco_revisions.mk
 
 # Reference model tests
 model-test:

@@ -137,3 +137,22 @@ handoff-1ghz:
 	cp constraints/xab_slice_shift.sdc constraints/xab_tile_shift.sdc $(HANDOFF_1GHZ_CONSTRAINTS)/
 	$(MAKE) --no-print-directory handoff HANDOFF_REV=1ghz HANDOFF_CONSTRAINTS=$(HANDOFF_1GHZ_CONSTRAINTS) \
 		HANDOFF_SLICE_DB=$(SLICE_1GHZ_RESULTS) HANDOFF_TILE_DB=$(TILE_1GHZ_RESULTS)
+
+# The compact tile's respin, with the respin's slice of 1.0 that it places
+.PHONY: handoff-compact-b0
+handoff-compact-b0:
+	$(MAKE) --no-print-directory handoff HANDOFF_REV=compact-B0 \
+		HANDOFF_SLICE_DB=$(B0_SLICE_RESULTS) HANDOFF_TILE_DB=$(B0_COMPACT_RESULTS)
+
+# The grade's respin, on the grade's constraints as handoff-1ghz copies them
+HANDOFF_1GHZ_B0_CONSTRAINTS = $(HANDOFF_ROOT)/1ghz-B0/logs/constraints
+
+.PHONY: handoff-1ghz-b0
+handoff-1ghz-b0:
+	rm -rf $(HANDOFF_1GHZ_B0_CONSTRAINTS)
+	mkdir -p $(HANDOFF_1GHZ_B0_CONSTRAINTS)
+	cp constraints/xab_slice_1ghz_func.sdc $(HANDOFF_1GHZ_B0_CONSTRAINTS)/xab_slice_func.sdc
+	cp constraints/xab_tile_1ghz_func.sdc $(HANDOFF_1GHZ_B0_CONSTRAINTS)/xab_tile_func.sdc
+	cp constraints/xab_slice_shift.sdc constraints/xab_tile_shift.sdc $(HANDOFF_1GHZ_B0_CONSTRAINTS)/
+	$(MAKE) --no-print-directory handoff HANDOFF_REV=1ghz-B0 HANDOFF_CONSTRAINTS=$(HANDOFF_1GHZ_B0_CONSTRAINTS) \
+		HANDOFF_SLICE_DB=$(B0_1GHZ_SLICE_RESULTS) HANDOFF_TILE_DB=$(B0_1GHZ_TILE_RESULTS)
