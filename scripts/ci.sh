@@ -32,6 +32,7 @@ step early-tile make -s ci-tile
 step early-compact make -s ci-compact
 step flow-1ghz-slice make -s ci-slice-1ghz
 step early-1ghz-tile make -s ci-tile-1ghz
+step early-b0 make -s ci-b0
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

@@ -1,86 +1,154 @@
 #!/usr/bin/env bash
-# Full rebuild and sign-off of both levels
+# Full rebuild and sign-off of every level and revision
 
 set -u
 cd "$(dirname "$0")/.."
 
-cores=${SIGNOFF_CORES:-8}
+# The layouts run at four threads each in one lane, the sign-off runs one at a time in
+# another, so SIGNOFF_CORES of 10 keeps 15 cores busy without sharing them out twice.
+cores=${SIGNOFF_CORES:-10}
 record=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   record=(--record)
 elif [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   record=(--release)
 fi
-passed=0
-failed=0
-failures=()
 
-# Run one step and count it
+steps=build/signoff-steps
+rm -rf "$steps"
+mkdir -p "$steps"
+exec 3>&1
+
+# Show a line in the lane's log and in the run's own output
+say() {
+  echo "$1"
+  echo "$1" >&3
+}
+
+# Run one step, log it in its lane and leave its verdict for the other lane
 step() {
   local name=$1
   shift
-  echo "=== ${name}: $*"
+  say "=== ${name}: $*"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
-    echo "=== ${name}: pass ($((SECONDS - start)) s)"
+    echo "pass $((SECONDS - start))" > "$steps/$name"
+    say "=== ${name}: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
-    echo "=== ${name}: FAIL ($((SECONDS - start)) s)"
+    echo "FAIL $((SECONDS - start))" > "$steps/$name"
+    say "=== ${name}: FAIL ($((SECONDS - start)) s)"
   fi
 }
 
-# Build the slice, its views, then the tile
-step build-slice make -s slice-final slice-views
-step build-tile make -s tile-final
+# Run a step once the steps that it reads have passed
+step_after() {
+  local name=$1
+  local needs=$2
+  shift 2
+  local need
+  for need in $needs; do
+    while [ ! -e "$steps/$need" ]; do
+      sleep 10
+    done
+    if ! grep -q "^pass" "$steps/$need"; then
+      echo "FAIL 0 (${need} failed)" > "$steps/$name"
+      say "=== ${name}: FAIL (${need} failed)"
+      return
+    fi
+  done
+  step "$name" "$@"
+}
 
-# Make the respin B0 of each level from the routed A0, with its layout checks and XOR below M1
-step build-b0-slice make -s slice-b0 slice-b0-views slice-b0-synth slice-b0-checks
-step build-b0-tile make -s tile-b0 tile-b0-synth tile-b0-checks
-step b0-bench make -s b0-tb
+signoff_run() {
+  signoff run "signoff/$1.toml" -j "$cores" "${record[@]}"
+}
 
-# Lay out the compact tile from the same netlist and slice views
-step build-compact make -s compact-final
+# Layout lane: every layout in the order that the sign-off lane takes them, then the own checks
+layout_lane() {
+  step build-slice make -s slice-final slice-views
+  step build-tile make -s tile-final
 
-# Sign off each level and revision, one whole run at a time
-step signoff-slice signoff run signoff/xab_slice.toml -j "$cores" "${record[@]}"
-step signoff-tile signoff run signoff/xab_tile.toml -j "$cores" "${record[@]}"
-step signoff-slice-b0 signoff run signoff/xab_slice-b0.toml -j "$cores" "${record[@]}"
-step signoff-tile-b0 signoff run signoff/xab_tile-b0.toml -j "$cores" "${record[@]}"
-step signoff-compact signoff run signoff/xab_tile-compact.toml -j "$cores" "${record[@]}"
+  # The respin B0 of 1.0 from its routed A0, with its layout checks and XOR below M1
+  step build-b0-slice make -s slice-b0 slice-b0-views slice-b0-synth slice-b0-checks
+  step build-b0-tile make -s tile-b0 tile-b0-synth tile-b0-checks
+  step b0-bench make -s b0-tb
 
-# Own checks of what the sign-off command does not measure
-step own-checks make -s -k checks
-step four-state bash tools/sim/xcheck.sh
-step four-state-b0 make -s b0-four-state
-step queue-proof make -s proof
-step own-checks-compact make -s -k checks-compact
+  # The compact tile from the same netlist and slice views, and its respin over B0's slices
+  step build-compact make -s compact-final
+  step build-b0-compact make -s compact-b0 compact-b0-checks
 
-# Prove each routed netlist equal to its RTL
-step equiv-a0 make -s slice-equiv tile-equiv
-step equiv-b0-slice make -s slice-b0-equiv
-step equiv-b0-tile make -s tile-b0-equiv
-step equiv-b0-tile-fault make -s tile-b0-equiv-fault
-step equiv-compact make -s compact-equiv
+  # The 1 GHz grade, and its respin
+  step build-1ghz-slice make -s slice-1ghz-final slice-1ghz-views
+  step build-1ghz-tile make -s tile-1ghz-final
+  step build-b0-1ghz-slice make -s slice-1ghz-b0 slice-1ghz-b0-views slice-1ghz-b0-synth slice-1ghz-b0-checks
+  step build-b0-1ghz-tile make -s tile-1ghz-b0 tile-1ghz-b0-synth tile-1ghz-b0-checks
 
-# Power split and hold buffers by cause of the 1.0 tile and the compact tile
-step power-tile make -s tile-power compact-power power-split-fault
-step hold-tile make -s tile-hold compact-hold hold-groups-fault
+  # Own checks of what the sign-off command does not measure
+  step own-checks make -s -k checks
+  step own-checks-compact make -s -k checks-compact
+  step own-checks-1ghz make -s -k checks-1ghz
+  step four-state bash tools/sim/xcheck.sh
+  step four-state-b0 make -s b0-four-state
+  step four-state-1ghz make -s xcheck-1ghz
+  step four-state-b0-1ghz make -s b0-four-state-1ghz
+  step queue-proof make -s proof
 
-# 1 GHz grade: the slice and its views, then the tile on them, in the compact outline
-step build-1ghz-slice make -s slice-1ghz-final slice-1ghz-views
-step build-1ghz-tile make -s tile-1ghz-final
-step signoff-1ghz-slice signoff run signoff/xab_slice-1ghz.toml -j "$cores" "${record[@]}"
-step signoff-1ghz-tile signoff run signoff/xab_tile-1ghz.toml -j "$cores" "${record[@]}"
-step own-checks-1ghz make -s -k checks-1ghz
-step four-state-1ghz make -s xcheck-1ghz
-step equiv-1ghz make -s slice-1ghz-equiv tile-1ghz-equiv
-step hold-1ghz make -s tile-1ghz-hold
-step power-1ghz make -s tile-1ghz-power
+  # Prove each routed netlist equal to its RTL, and see each respin's proof fail on a planted fault
+  step equiv-a0 make -s slice-equiv tile-equiv
+  step equiv-b0-slice make -s slice-b0-equiv
+  step equiv-b0-tile make -s tile-b0-equiv
+  step equiv-b0-tile-fault make -s tile-b0-equiv-fault
+  step equiv-compact make -s compact-equiv
+  step equiv-b0-compact make -s compact-b0-equiv compact-b0-equiv-fault
+  step equiv-1ghz make -s slice-1ghz-equiv tile-1ghz-equiv
+  step equiv-b0-1ghz make -s slice-1ghz-b0-equiv slice-1ghz-b0-equiv-fault tile-1ghz-b0-equiv tile-1ghz-b0-equiv-fault
 
+  # Hold buffers by cause of the 1.0, compact and grade tiles
+  step hold-tile make -s tile-hold compact-hold hold-groups-fault
+  step hold-1ghz make -s tile-1ghz-hold
+}
+
+# Sign-off lane: each configuration once its layout is built, one whole run at a time
+signoff_lane() {
+  step_after signoff-slice build-slice signoff_run xab_slice
+  step_after signoff-tile build-tile signoff_run xab_tile
+  step_after signoff-slice-b0 "build-b0-slice b0-bench" signoff_run xab_slice-b0
+  step_after signoff-tile-b0 "build-b0-tile b0-bench" signoff_run xab_tile-b0
+  step_after signoff-compact build-compact signoff_run xab_tile-compact
+  step_after signoff-compact-b0 "build-b0-compact b0-bench" signoff_run xab_tile-compact-b0
+  step_after signoff-1ghz-slice build-1ghz-slice signoff_run xab_slice-1ghz
+  step_after signoff-1ghz-tile build-1ghz-tile signoff_run xab_tile-1ghz
+  step_after signoff-1ghz-slice-b0 "build-b0-1ghz-slice b0-bench" signoff_run xab_slice-1ghz-b0
+  step_after signoff-1ghz-tile-b0 "build-b0-1ghz-tile b0-bench" signoff_run xab_tile-1ghz-b0
+
+  # Power split of each tile, from its sign-off run
+  step_after power-tile "signoff-tile signoff-compact" make -s tile-power compact-power power-split-fault
+  step_after power-1ghz signoff-1ghz-tile make -s tile-1ghz-power
+}
+
+layout_lane > "$steps/layout.log" 2>&1 &
+layout_pid=$!
+signoff_lane > "$steps/signoff.log" 2>&1 &
+signoff_pid=$!
+wait "$layout_pid" "$signoff_pid"
+
+# Count the verdicts of both lanes
+passed=0
+failed=0
+failures=()
+for file in "$steps"/*; do
+  case $file in
+    *.log) continue ;;
+  esac
+  if grep -q "^pass" "$file"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$(basename "$file")")
+  fi
+done
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"
 fi
-echo "${passed} passed, ${failed} failed"
+echo "${passed} passed, ${failed} failed; logs in ${steps}/layout.log and ${steps}/signoff.log"
 ((failed == 0))
