@@ -124,7 +124,7 @@ slice-1ghz-b0-equiv-fault:
 	mkdir -p $(B0_1GHZ_SLICE_WORK)/fault
 	$(PYTHON) tests/faults/swap_gate.py $(B0_1GHZ_SLICE_WORK)/final/xab_slice.v $(B0_1GHZ_SLICE_WORK)/fault/xab_slice.v \
 		$(call b0_role,$(B0_1GHZ_SLICE_WORK),xab_slice,hold1) OR2x2_ASAP7_75t_R
-	tests/faults/expect_failure.sh $(B0_1GHZ_SLICE_WORK)/fault/equiv.log "Equivalence: not equal" \
+	tests/faults/expect_failure.sh $(B0_1GHZ_SLICE_WORK)/fault/equiv.log "Verdict: NOT-EQUIVALENT" \
 		$(SLICE_B0_EQUIV) $(B0_1GHZ_SLICE_WORK)/fault/equiv $(B0_1GHZ_SLICE_WORK)/fault/xab_slice.v \
 		$(B0_1GHZ_SLICE_WORK)/synth/stages $(B0_SLICE_RTL)
 
