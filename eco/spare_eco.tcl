@@ -177,6 +177,37 @@ proc nearest_net {names place} {
   return $best
 }
 
+# Drive a change from a spare buffer beside the nearest copy of an A0 signal, where that copy
+# stands farther from the change than a limit: signal, place, limit in um. The long wire then
+# loads the buffer, not the copy's driver, which A0 sized for its own loads.
+proc buffer_far_signal {name place limit} {
+  set net [nearest_net $::eco_net($name) $place]
+  set best ""
+  foreach iterm [$net getITerms] {
+    set pin_place [centre [$iterm getInst]]
+    set gap [distance $pin_place $place]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set near $pin_place
+    }
+  }
+  set gap_um [expr {double($best) / $::dbu}]
+  if {$gap_um <= $limit} {
+    puts [format "ECO: %s on %s, %.1f um from the change, read directly" $name [$net getName] $gap_um]
+    return
+  }
+  set buffer [take_spare BUF $near]
+  dict set ::roles ${name}_buffer [$buffer getName]
+  set far [odb::dbNet_create $::block "b0_${name}_far"]
+  hook $buffer A $net
+  hook $buffer Y $far
+  $buffer setDoNotTouch 1
+  set ::eco_net($name) [list [$far getName]]
+  lassign [centre $buffer] x y
+  puts [format "ECO: %s on %s, %.1f um from the change, through %s at (%.2f, %.2f) um" $name \
+    [$net getName] $gap_um [$buffer getName] [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
 # A signal of a change: a net found in A0 (the nearest copy), else a new net of the respin
 proc signal_net {name place} {
   if {[info exists ::eco_net($name)]} {
