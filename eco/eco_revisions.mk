@@ -81,7 +81,9 @@ B0_1GHZ_SLICE_FLOW = ECO_FLOP_ORDER="pass count0 oldest count1" $(MAKE) --no-pri
 
 B0_1GHZ_TILE_WORK := $(B0_1GHZ_BUILD)/xab_tile
 B0_1GHZ_TILE_RESULTS := $(B0_1GHZ_TILE_WORK)/results/asap7/xab_tile/base
-B0_1GHZ_TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The grade's register file stands far from the copies of some signals that change 2 reads, so
+# those are read through spare buffers (the first run put 65 um of wire on an INVx1's net)
+B0_1GHZ_TILE_FLOW = ECO_FAR_SIGNAL_UM=30 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/xab_tile_1ghz/config.mk WORK_HOME=$(B0_1GHZ_TILE_WORK) NUM_CORES=4 \
 	SYNTH_NETLIST_FILES=$(B0_1GHZ_TILE_RESULTS)/a0_final.v \
 	SLICE_VIEWS=$(B0_1GHZ_SLICE_VIEWS) SLICE_GDS=$(B0_1GHZ_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
@@ -187,3 +189,12 @@ ci-b0-tile-1ghz: tile-1ghz-b0-synth
 ci-b0-compact: tile-b0-synth
 	$(SIGNOFF) run signoff/xab_tile-compact-b0.toml -j 2 --early $(B0_TILE_WORK)/synth/xab_tile.v \
 		--out $(B0_COMPACT_WORK)/signoff-early
+
+# Power split of each respin's tile, from its sign-off run and its slice's
+.PHONY: compact-b0-power tile-1ghz-b0-power
+
+compact-b0-power:
+	$(PYTHON) scripts/power_split.py build/signoff/xab_tile-compact-b0 build/signoff/xab_slice-b0/report.json
+
+tile-1ghz-b0-power:
+	$(PYTHON) scripts/power_split.py build/signoff/xab_tile-1ghz-b0 build/signoff/xab_slice-1ghz-b0/report.json

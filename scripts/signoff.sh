@@ -124,6 +124,7 @@ signoff_lane() {
   # Power split of each tile, from its sign-off run
   step_after power-tile "signoff-tile signoff-compact" make -s tile-power compact-power power-split-fault
   step_after power-1ghz signoff-1ghz-tile make -s tile-1ghz-power
+  step_after power-b0 "signoff-compact-b0 signoff-1ghz-tile-b0" make -s compact-b0-power tile-1ghz-b0-power
 }
 
 layout_lane > "$steps/layout.log" 2>&1 &
