@@ -82,8 +82,8 @@ on which it must fail.
 
 The 1 GHz grade's checks (``scripts/checks/grade.mk``) run the same scripts
 on the grade's final views (``build/xab_slice_1ghz``, ``build/xab_tile_1ghz``)
-and constraints. The scheduler paths are held to 0 ps there, since no respin
-of the grade is made, and the slack is reported. The tile's feed points are
+and constraints. The scheduler paths are held to the 120 ps that change 1 of
+the respin needs, as in the 1.0 slice. The tile's feed points are
 checked against both ``signoff/xab_tile-1ghz.toml`` and the compact tile's
 configuration, since the grade must drop into the compact tile's place. On
 runs slice-1g-r8 and tile-1g-r17 every one of them passes: utilization 55.13%,
@@ -92,6 +92,29 @@ channel 3.75 um, 24 chains, flat setup +41.0 / +201.0 ps and hold +34.2 /
 +1.3 ps in func at SS / FF. ``make xcheck-1ghz`` passes all four of its runs
 since the bench judges each edge by the reset level before it (run
 bench-reset-race).
+
+Each respin has its own checks, made by the same scripts as those of 1.0 B0
+(``eco/eco_layout.mk``, ``eco/eco_revisions.mk``): every A0 cell kept in place
+and size, the GDS XOR below M1, the spare map, the timing of the new clock
+sinks and of every path through a used spare in both modes at SS and FF, and
+the scan shift through every chain.
+
+==========================  ====================================================
+target                      respin
+==========================  ====================================================
+``slice-b0-checks``         1.0 slice
+``tile-b0-checks``          1.0 tile
+``compact-b0-checks``       compact tile, over the 1.0 B0 slice
+``slice-1ghz-b0-checks``    1 GHz slice
+``tile-1ghz-b0-checks``     1 GHz tile, over the 1 GHz B0 slice
+``b0-four-state``           four-state and random-start reset runs of the B0
+                            RTL at 1.176 ns
+``b0-four-state-1ghz``      the same at 1.000 ns
+==========================  ====================================================
+
+The timing check cannot see a slew on a net that case analysis holds constant
+in both modes (``scan_mode`` and its copies), so such a net is judged by the
+sign-off's ``electrical`` check alone (run b0-1g-tile-r1).
 
 What each check measures
 ------------------------

@@ -1221,6 +1221,24 @@ register                                                   domain  cleared by
 Change 1 awaits the customer's long-encoder workload review and change 2 the
 customer's driver team. Both revisions ship.
 
+Every layout has its B0, made by the same scripts from that layout's own
+signed-off database:
+
+=====================  ==========================  ===========================
+layout                 slice                       tile
+=====================  ==========================  ===========================
+1.0                    ``xab_slice-b0``            ``xab_tile-b0``
+compact                ``xab_slice-b0`` (as 1.0)   ``xab_tile-compact-b0``
+1 GHz grade            ``xab_slice-1ghz-b0``       ``xab_tile-1ghz-b0``
+=====================  ==========================  ===========================
+
+The compact tile places the slice of 1.0, so its B0 places the slice of
+1.0 B0. Two settings of the scripts serve the grade and change nothing where
+they are unset. ``ECO_FLOP_ORDER`` sets the order in which the slice's
+change takes its flops from the nearest groups, and ``ECO_FAR_SIGNAL_UM``
+makes the top's change read an A0 signal through a spare buffer beside its
+nearest copy where that copy stands farther than the given distance.
+
 1 GHz grade
 -----------
 
@@ -1590,3 +1608,16 @@ The scan insertion of the change script takes its place in the chain by the
 leaf and the distance alone and has no way to skip a place, so a scan input
 that missed hold would need a change to the script, which is not expected
 from these figures.
+
+The runs of the grade's B0 are recorded in ``runs/b0-1ghz-runs.rst``. In the
+slice, the first run took the flops in the script's order and put the count
+flop that starts the carry chain 13 um from its gates in group 29, which left
++0.3 ps. The derivation had counted the ``younger_free`` net but not that
+wire. With ``pass`` and ``count0`` taken first from group 27 the respin paths
+keep +42.0 ps at SS (worst from ``count1``) and +23.6 ps of hold at FF, and
+the slice passes the sign-off with A0's figures (+61.4 ps setup, +14.4 ps
+hold). At the top the core side kept +277.0 ps in the first run, but the
+``scan_mode_n`` copy 53 um away went over the slew limit, which the timer of
+the respin check does not see on a net that case analysis holds constant.
+Reading the seven far signals through spare buffers cost 76 ps, and the
+respin paths keep +200.9 ps at SS.

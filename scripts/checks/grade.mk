@@ -15,8 +15,8 @@ SLICE_1GHZ_FUNC_SDC ?= constraints/xab_slice_1ghz_func.sdc
 TILE_1GHZ_FUNC_SDC ?= constraints/xab_tile_1ghz_func.sdc
 TILE_1GHZ_SHIFT_SDC ?= constraints/xab_tile_shift.sdc
 
-# No respin of the grade is planned, so the scheduler keeps no reserve beyond a met setup.
-SLICE_1GHZ_SCHEDULER_TARGET_PS ?= 0
+# The grade has a respin too, so its scheduler keeps the reserve that change 1 needs
+SLICE_1GHZ_SCHEDULER_TARGET_PS ?= 120
 
 .PHONY: checks-1ghz check-slice-1ghz check-tile-1ghz \
 	check-slice-1ghz-utilization check-slice-1ghz-slvt check-slice-1ghz-spares check-slice-1ghz-scheduler \
