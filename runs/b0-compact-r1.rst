@@ -69,6 +69,7 @@ drop, VSS / VDD                 1.81% / 1.69%   1.81% / 1.69%
 power, sustained workload       210.37 mW       210.43 mW
 hold buffers of the top         6,178           6,178
 cells kept in place and size                    80,854 of 80,854
+router violations after ECO                     0
 GDS XOR below M1                                0 on 16 layers
 scan shift                                      24 chains pass
 ==============================  ==============  ==============
@@ -80,6 +81,6 @@ AND2 of group 112, some 50 um west, so its INVx1 drives 20.3 fF and takes
 The worst hold path moved from a scan hop in the ingress band (A0) to an
 AHB-Lite input of the register file, where the change is placed, and that
 path was not traced further. B0 adds no
-cell, so its hold buffers are A0's. The rebuilt 1.0 respin and this respin
+cell, so its hold buffers and its cell area (5,843 um2 with taps) are A0's. The rebuilt 1.0 respin and this respin
 reproduce their DEFs exactly after the later script changes of this release
 (SHA-1 55f713679bd6 for the 1.0 top, 7ad981d50676 for this one).

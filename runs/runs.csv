@@ -1,5 +1,5 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
-slice-r1,route,25.2,0,10.0,3,7,not measured
+slice-r1,route,25.2,0,10.0,not recorded,7,not measured
 slice-r2,route,31.3,0,10.0,8,0,3778
 slice-r4,final,33.3,0,14.4,11,0,3963
 slice-r6,final,27.4,0,13.1,not measured,0,3758
@@ -80,3 +80,8 @@ release-r5-tile-1ghz,final,10.2,0,17.6,0,0,5734.1
 release-r6-tile-1ghz,final,29.1,0,12.7,0,0,5599.2
 release-r7-slice-1ghz,final,61.4,0,14.4,3,0,3393.4
 release-r7-tile-1ghz,final,63.2,0,12.5,1,0,5618.6
+b0-compact-r1,eco,37.9,0,15.3,not recorded,0,5843
+b0-1g-slice-r1,eco,0.3,0,15.0,not recorded,0,3393.4
+b0-1g-slice-r2,eco,61.4,0,14.4,not recorded,0,3393.4
+b0-1g-tile-r1,eco,42.0,0,2.2,not recorded,0,5618.6
+b0-1g-tile-r2,eco,63.6,0,12.5,not recorded,0,5618.6

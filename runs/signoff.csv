@@ -29,6 +29,21 @@ xab_slice-1ghz,setup_slack_ns,0.061404
 xab_slice-1ghz,synth_cells,15794
 xab_slice-1ghz,timed_endpoints,21374
 xab_slice-1ghz,wire_length_um,199615
+xab_slice-1ghz-b0,bench_adder_lanes,8
+xab_slice-1ghz-b0,bench_conflict_free_block_cycles,512
+xab_slice-1ghz-b0,bench_sustained_block_cycles,512
+xab_slice-1ghz-b0,cell_area_um2,3320.58
+xab_slice-1ghz-b0,core_area_um2,5968.24
+xab_slice-1ghz-b0,die_area_um2,12102.5
+xab_slice-1ghz-b0,excepted_endpoints,0
+xab_slice-1ghz-b0,exceptions,5
+xab_slice-1ghz-b0,hold_slack_ns,0.014407
+xab_slice-1ghz-b0,period_ns,1
+xab_slice-1ghz-b0,power_mw,44.0339
+xab_slice-1ghz-b0,setup_slack_ns,0.061409
+xab_slice-1ghz-b0,synth_cells,15866
+xab_slice-1ghz-b0,timed_endpoints,21390
+xab_slice-1ghz-b0,wire_length_um,199841
 xab_slice-b0,bench_adder_lanes,8
 xab_slice-b0,bench_conflict_free_block_cycles,512
 xab_slice-b0,bench_sustained_block_cycles,517
@@ -80,6 +95,24 @@ xab_tile-1ghz,sustained_cycles_at_8_lanes,512
 xab_tile-1ghz,synth_cells,16064
 xab_tile-1ghz,timed_endpoints,39544
 xab_tile-1ghz,wire_length_um,329750
+xab_tile-1ghz-b0,bench_adder_lanes,8
+xab_tile-1ghz-b0,bench_conflict_free_block_cycles,512
+xab_tile-1ghz-b0,bench_sustained_block_cycles,512
+xab_tile-1ghz-b0,cell_area_um2,5306.41
+xab_tile-1ghz-b0,conflict_free_cycles_at_8_lanes,512
+xab_tile-1ghz-b0,core_area_um2,72321.6
+xab_tile-1ghz-b0,die_area_um2,73656.9
+xab_tile-1ghz-b0,excepted_endpoints,541
+xab_tile-1ghz-b0,exceptions,19
+xab_tile-1ghz-b0,hold_slack_ns,0.012508
+xab_tile-1ghz-b0,max_delays_ns,14.9
+xab_tile-1ghz-b0,period_ns,1
+xab_tile-1ghz-b0,power_mw,233.734
+xab_tile-1ghz-b0,setup_slack_ns,0.063604
+xab_tile-1ghz-b0,sustained_cycles_at_8_lanes,512
+xab_tile-1ghz-b0,synth_cells,16097
+xab_tile-1ghz-b0,timed_endpoints,39576
+xab_tile-1ghz-b0,wire_length_um,330726
 xab_tile-b0,bench_adder_lanes,8
 xab_tile-b0,bench_conflict_free_block_cycles,512
 xab_tile-b0,bench_sustained_block_cycles,517
@@ -116,3 +149,21 @@ xab_tile-compact,sustained_cycles_at_8_lanes,516
 xab_tile-compact,synth_cells,16149
 xab_tile-compact,timed_endpoints,39544
 xab_tile-compact,wire_length_um,344465
+xab_tile-compact-b0,bench_adder_lanes,8
+xab_tile-compact-b0,bench_conflict_free_block_cycles,512
+xab_tile-compact-b0,bench_sustained_block_cycles,517
+xab_tile-compact-b0,cell_area_um2,5530.72
+xab_tile-compact-b0,conflict_free_cycles_at_8_lanes,512
+xab_tile-compact-b0,core_area_um2,72321.6
+xab_tile-compact-b0,die_area_um2,73656.9
+xab_tile-compact-b0,excepted_endpoints,540
+xab_tile-compact-b0,exceptions,18
+xab_tile-compact-b0,hold_slack_ns,0.015306
+xab_tile-compact-b0,max_delays_ns,13.176
+xab_tile-compact-b0,period_ns,1.176
+xab_tile-compact-b0,power_mw,210.425
+xab_tile-compact-b0,setup_slack_ns,0.037871
+xab_tile-compact-b0,sustained_cycles_at_8_lanes,517
+xab_tile-compact-b0,synth_cells,16086
+xab_tile-compact-b0,timed_endpoints,39576
+xab_tile-compact-b0,wire_length_um,345762
