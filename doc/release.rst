@@ -13,7 +13,14 @@ of the grade. The specification derives the grade in *1 GHz grade*, and
 ``doc/design_review.rst`` gives the review findings G1 to G10. The testbench
 of 1.2 judges every check at a clock edge by the reset level that stood before
 that edge (*Verification of the tile*, *Resets on a clock edge*), so the
-four-state runs of the grade pass.
+four-state runs of the grade pass. The random-start ``reset_both`` run of
+``make xcheck-1ghz`` had failed at 1.000 ns before that change (run
+bench-reset-race).
+
+Timed at 1.000 ns, the layouts of release 1.1 missed by 149.7 ps in the
+slice's adder lanes and by 115.6 ps at the top's ports. The grade closes them
+with SLVT cells on the lane paths, an earlier bank clock, placement and one
+bound on a crossing, with no change of logic.
 
 ==============  ======================  ======================================
 layout          configuration           sign-off run
@@ -24,24 +31,35 @@ layout          configuration           sign-off run
 
 Both whole sign-off runs were made in the working tree on the layouts of
 those runs, with the goals ``period_ns`` at most 1.0 and, at the tile,
-``die_area_um2`` at most 73,657. **Release 1.2 is commit a9c3a63.**
-One ``make signoff SIGNOFF_RELEASE=1`` from a clean checkout of that commit
-with an empty build folder built all seven configurations and gave SIGNOFF
-PASS with the release bars on every one of them, each figure within 2% of
-``runs/signoff.csv``, and passed all 32 of its steps with ``signoff/pending``
-empty (``runs/release-r7-signoff.rst``, 134 minutes). It rebuilt the grade's
-slice and tile to the same layouts as runs slice-1g-r8 and tile-1g-r17.
+``die_area_um2`` at most 73,657. The scripts and recorded figures of those
+runs are those of commit 12648e2. The grade's top places 5,619 um2 of cells
+with taps (run tile-1g-r17), against 5,843 um2 in the compact tile.
+
+**Release 1.2 is commit a9c3a63.** One ``make signoff SIGNOFF_RELEASE=1``
+from a clean checkout of that commit with an empty build folder built all
+seven configurations and gave SIGNOFF PASS with the release bars on every one
+of them (``xab_slice`` 29 checks, ``xab_tile`` 30, ``xab_slice-b0`` 30,
+``xab_tile-b0`` 31, ``xab_tile-compact`` 30, ``xab_slice-1ghz`` 29,
+``xab_tile-1ghz`` 30), each figure within 2% of ``runs/signoff.csv``. It
+passed all 32 of its steps, every own check and the four-state runs of every
+configuration included, with ``signoff/pending`` empty
+(``runs/release-r7-signoff.rst``, 134 minutes on 15 cores). It rebuilt the
+grade's slice and tile to the same layouts as runs slice-1g-r8 and
+tile-1g-r17, bit for bit.
 ``make model`` passed on the same commit. The grade's views of record come
 from ``make handoff-1ghz`` in that checkout (``doc/integration.rst``).
+The commits after it up to 6f9b39c change only documents and run records.
 
 Known limits of the grade:
 
 - The top keeps 2,416 hold buffers, 1,972 of them at the ports, against 6,178
   in the compact tile, and the slice 357 against 2,062 in the slice of 1.1.
   Every hold repair of the grade pads only the ends that miss the 15 ps
-  margin, so the rest is what the sign-off needs: each input launches at the
-  early clock of its reference register and is captured at the late clock of
-  its own, and the 5% derates alone ask some 25 ps at FF. The slice's direct
+  margin, which took the top from 5,268 to 2,538 hold buffers (runs
+  tile-1g-r15 and r16) and the slice from 782 to 357 (run slice-1g-r8). The
+  rest is what the sign-off needs: each input launches at the early clock of
+  its reference register and is captured at the late clock of its own, and
+  the 5% derates alone ask some 25 ps at FF. The slice's direct
   scan hops keep about 13 ps at FF and are padded to the margin. The compact
   tile and the slice of 1.1 keep their padding, since their scripts stay as
   released.
@@ -70,6 +88,9 @@ tile, a third layout of the A0 tile on a 160.002 x 460.35 um outline
 times, and the pins, modes and clocks of 1.0. Only the top is laid out again,
 in its own build folder and with its own settings (``flow/xab_tile_compact``),
 so no stage of 1.0 is redone for it. B0 is not made from the compact tile.
+The compact tile saves 4,942 um2 a tile, 158,000 um2 on a chip of 32 tiles.
+It is signed off on every target of the specification and on its own area
+goal of at most 74,000 um2.
 
 ==============  =====================  ======================================
 layout          configuration          outline
@@ -83,7 +104,7 @@ compact         ``xab_tile-compact``   160.002 x 460.35 um, goal at most
 Release 1.1 is commit 6463741. One ``make signoff SIGNOFF_RELEASE=1`` from a
 clean checkout of that commit, with an empty build folder, rebuilt and signed
 off all five configurations with the release bars, and every step passed
-(``runs/release-r4-signoff.rst``):
+(``runs/release-r4-signoff.rst``, 141 minutes on 15 cores):
 
 =========  ====================  =====================================  =======================
 layout     configuration         sign-off run                           result
@@ -95,10 +116,12 @@ B0         ``xab_tile-b0``       release run, commit 6463741            SIGNOFF 
 compact    ``xab_tile-compact``  release run, commit 6463741            SIGNOFF PASS, 30 checks
 =========  ====================  =====================================  =======================
 
-The 1.0 figures equal those of release 1.0. The compact tile reads setup
-+60.4 ps, hold +17.0 ps, a drop of 1.81% and 37,943 placed top cells, and its
-own checks, equivalence proof and hand-off views pass. ``signoff/pending`` is
-empty.
+Every figure of the run equals the one recorded in ``runs/signoff.csv``, so
+the 1.0 figures equal those of release 1.0 and the compact figures those of
+run compact-r11 (``runs/compact-outline-runs.rst``). The compact tile reads
+setup +60.4 ps, hold +17.0 ps, a drop of 1.81% and 37,943 placed top cells,
+and its own checks, equivalence proof and hand-off views pass.
+``signoff/pending`` is empty.
 
 Known limits of 1.1, beyond those of 1.0 below:
 
@@ -147,8 +170,9 @@ Sign-off
 ~~~~~~~~
 
 Release 1.0 is commit e8362b6. One ``make signoff SIGNOFF_RELEASE=1`` from a
-clean checkout of that commit rebuilt both revisions of both levels and ran
-``signoff run --release`` on each configuration.
+clean checkout of that commit, with an empty build folder, rebuilt A0 of both
+levels from RTL to GDS and B0 from it by the ECO scripts, and ran ``signoff
+run --release`` on each configuration. It took 81 minutes on 15 cores.
 
 =========  ==========  =====================================  =======================
 revision   level       sign-off run                           result
@@ -161,9 +185,12 @@ B0         xab_slice   release run, commit e8362b6            SIGNOFF PASS, 30 c
 B0         xab_tile    release run, commit e8362b6            SIGNOFF PASS, 31 checks
 =========  ==========  =====================================  =======================
 
-The release runs count one check more than the runs of record, ``record``,
-which holds every figure to ``runs/signoff.csv``. The A0 runs are recorded in
-``runs/a0-signoff-of-record.rst`` and the release run in
+The release run also passed every own check, the four-state runs of both
+revisions, the queue proof and the proofs that all four routed netlists equal
+their RTL. The release runs count one check more than the runs of record,
+``record``, which holds every figure to ``runs/signoff.csv``, so the A0
+figures of the release run equal those of the run of record. The A0 runs are
+recorded in ``runs/a0-signoff-of-record.rst`` and the release run in
 ``runs/release-r3-signoff.rst``. The earlier run of both revisions at commit
 b148432 (``runs/release-r2-signoff.rst``) failed the B0 tile on a port
 buffer, which the tile's ECO script now places. ``signoff/pending`` is empty.
