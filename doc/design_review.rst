@@ -374,8 +374,10 @@ requirements and the grade's routed layouts, before the respin was run. Each fix
      - The cost is worked term by term with the longer net and the earlier
        clock of the count flops: 120 to 130 ps, leaving +10 to +40 ps on the
        count paths. A miss is fixed with spare cells and routing only.
-     - The grade's slice respin run and its timing check
-       (``make slice-1ghz-b0-checks``), then its sign-off.
+     - Runs b0-1g-slice-r1 and r2 (``make slice-1ghz-b0-checks``). r1 read
+       +0.3 ps, under the window, because the count flop stood 13 um from
+       its gates; with the flops reordered r2 reads +42.0 ps, and its
+       sign-off passes.
    * - B2
      - The top's core-side expectation (+100 ps, wrong under +80 ps) took only
        the 176 ps of period from the 1.0 figure. In the grade's A0 the send
@@ -386,8 +388,9 @@ requirements and the grade's routed layouts, before the respin was run. Each fix
      - low
      - The expectation is +240 to +260 ps, and under +200 ps shows the
        derivation wrong.
-     - The grade's tile respin run and its timing check
-       (``make tile-1ghz-b0-checks``), then its sign-off.
+     - Runs b0-1g-tile-r1 and r2 (``make tile-1ghz-b0-checks``): +277.0 ps
+       in r1, +200.9 ps in r2, whose far signals pass through spare buffers;
+       r2's sign-off passes.
    * - B3
      - The new flops' hold expectation quoted about 13 ps for a direct scan hop
        on one leaf in slice-1g-r8, where the 4,386 such hops keep +15.0 ps at
@@ -397,8 +400,8 @@ requirements and the grade's routed layouts, before the respin was run. Each fix
      - low
      - The expectation is +15 to +28 ps, and the section says that a miss would
        need a change to the script.
-     - The respin timing check at FF (scan input and output hold of each new
-       flop) and the sign-off's hold at both levels.
+     - The respin timing check at FF: the new flops keep +23.6 ps (slice) and
+       +24.9 ps (top); the sign-off's hold of both levels equals A0's.
    * - B4
      - The bounds compared the count path with the sign-off's +61.4 ps, while
        the term figures come from the respin's own timing check, in which the
@@ -408,8 +411,8 @@ requirements and the grade's routed layouts, before the respin was run. Each fix
      - low
      - Every bound is given on the timing check's basis, with the upper bound
        at +50 ps.
-     - The grade's slice respin timing check, which reports the level's worst
-       slack beside the respin paths.
+     - Run b0-1g-slice-r2: the respin paths read +42.0 ps and the level's
+       worst +41.2 ps in the same check.
 
 Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
 agree that QN is the inverse of the selected input, so the chains invert as

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the metal-only respin B0 of the compact tile and of the
+1 GHz grade, so that every layout ships in both revisions. Each respin is
+made from its own layout's signed-off database by the change scripts of 1.0
+B0, uses spare cells only, keeps every A0 cell in place and size and leaves
+the GDS below M1 unchanged. The RTL, the bench and the seven configurations
+of release 1.2 are unchanged, and those layouts rebuild to the same DEFs.
+
+===================  ==========================  ========================================
+layout               configuration               run
+===================  ==========================  ========================================
+compact tile B0      ``xab_tile-compact-b0``     b0-compact-r1, SIGNOFF PASS, 30 checks
+1 GHz slice B0       ``xab_slice-1ghz-b0``       b0-1g-slice-r2, SIGNOFF PASS, 29 checks
+1 GHz tile B0        ``xab_tile-1ghz-b0``        b0-1g-tile-r2, SIGNOFF PASS, 30 checks
+===================  ==========================  ========================================
+
+The compact tile's B0 places the slice of 1.0 B0 (``xab_slice-b0``), as the
+compact tile places the slice of 1.0. Change 2 takes 27 gates and eight flops
+from four spare groups at the west end of its north band, and the tile keeps
++37.9 ps of setup and +15.3 ps of hold, against +60.4 and +17.0 ps in A0
+(``runs/b0-compact-r1.rst``). The grade's respin was derived in the
+specification (*Respin B0 of the grade*) and reviewed before its first run
+(B1 to B4 in ``doc/design_review.rst``). Two runs of each level were needed.
+The slice's first run left +0.3 ps on the count path, so the slice's script
+now takes the count flop that starts the carry chain from the nearest group
+(``ECO_FLOP_ORDER``), and the second keeps +42.0 ps there. The top's first
+run broke the slew limit on a ``scan_mode_n`` copy 53 um from the register
+file, so the top's script now reads far signals through spare buffers
+(``ECO_FAR_SIGNAL_UM``), and the second passes
+(``runs/b0-1ghz-runs.rst``). Neither setting changes a layout where it is
+unset, and B0 of 1.0 rebuilds to the same DEF.
+
+=====================  ============================  ============================
+item                   compact tile                  1 GHz slice and tile
+=====================  ============================  ============================
+spare cells used       27 gates, 8 flops             13 gates, 4 flops; 34 gates
+                                                     (seven of them buffers), 8
+                                                     flops
+spare-cell map         ``runs/b0-compact-tile-       ``runs/b0-1ghz-slice-
+                       spares.csv``                  spares.csv``,
+                                                     ``runs/b0-1ghz-tile-
+                                                     spares.csv``
+cells added, removed,  0                             0
+moved or resized
+GDS XOR below M1       empty on 16 layers            empty on 16 layers
+equivalence to RTL     equal, planted fault found    equal, planted faults found
+scan shift             24 chains                     4 and 24 chains
+=====================  ============================  ============================
+
+RELEASE_RUN_1_3
+
 Release 1.2
 -----------
 
@@ -8,8 +61,8 @@ Release 1.2 adds the 1 GHz grade, a drop-in for the compact tile with
 ``clk_core`` at 1.000 ns: the same outline (160.002 x 460.35 um), pins, feed
 points and slice outline, the A0 RTL, and both levels synthesized and laid out
 again in their own build folders (``flow/xab_slice_1ghz``,
-``flow/xab_tile_1ghz``), so no released stage is redone for it. No B0 is made
-of the grade. The specification derives the grade in *1 GHz grade*, and
+``flow/xab_tile_1ghz``), so no released stage is redone for it. Release 1.2
+made no B0 of the grade, and release 1.3 adds it. The specification derives the grade in *1 GHz grade*, and
 ``doc/design_review.rst`` gives the review findings G1 to G10. The testbench
 of 1.2 judges every check at a clock edge by the reset level that stood before
 that edge (*Verification of the tile*, *Resets on a clock edge*), so the

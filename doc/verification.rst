@@ -473,6 +473,15 @@ xcheck-1ghz`` runs ``tools/sim/xcheck.sh`` at 1.000 ns. Its random-start
 `Resets on a clock edge`_), and since run bench-reset-race all four runs
 pass, as do the ten runs in Verilator at 1.000 ns.
 
+The grade's B0 runs the B0 bench at 1.000 ns in the sign-off of
+``xab_slice-1ghz-b0`` and ``xab_tile-1ghz-b0``: all twelve runs pass on the RTL
+and on both netlists, the blocks take 512 cycles, and the mutant check kills
+100% and 85% (slice) and 86.7% and 90% (tile) of the draw and of its control
+part, as on B0 of 1.0. ``make b0-four-state-1ghz`` runs the four-state and
+random-start reset runs of the B0 RTL at 1.000 ns, and all four pass. The
+compact tile's B0 runs the same bench at 1.176 ns in the sign-off of
+``xab_tile-compact-b0`` (517 and 512 cycles, mutants 86.7% and 90%).
+
 Mutants
 -------
 
