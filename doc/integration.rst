@@ -106,20 +106,29 @@ commit 6463741, from its databases (``runs/release-r4-signoff.rst``), and
 every read-back check passed. The 1 GHz grade's views of record were built by
 ``make handoff-1ghz`` in the checkout of the 1.2 release run, commit a9c3a63,
 from its databases, whose layouts equal runs slice-1g-r8 and tile-1g-r17
-(``runs/release-r7-signoff.rst``), and all 12 read-back checks passed.
+(``runs/release-r7-signoff.rst``), and all 12 read-back checks passed. The
+views of record of the compact tile's B0 and of the grade's B0 were built by
+``make handoff-compact-b0`` and ``make handoff-1ghz-b0`` in the checkout of
+the 1.3 release run, commit d32580b, from its databases
+(``runs/release-r8-signoff.rst``), and all 24 read-back checks passed.
+The compact B0 folder holds the slice of 1.0 B0 that the compact tile places.
 
-========  ==============  =====================  ========  ==================================
-revision  level           database               commit    run
-========  ==============  =====================  ========  ==================================
-A0        ``xab_slice``   final slice layout     e8362b6   release run, ``make handoff``
-A0        ``xab_tile``    final tile layout      e8362b6   release run, ``make handoff``
-B0        ``xab_slice``   slice ECO              e8362b6   release run, ``make handoff-b0``
-B0        ``xab_tile``    tile ECO               e8362b6   release run, ``make handoff-b0``
-compact   ``xab_slice``   final slice layout     6463741   1.1 release run, ``make handoff-compact``
-compact   ``xab_tile``    final compact layout   6463741   1.1 release run, ``make handoff-compact``
-1ghz      ``xab_slice``   final 1 GHz slice      a9c3a63   1.2 release run, ``make handoff-1ghz``
-1ghz      ``xab_tile``    final 1 GHz tile       a9c3a63   1.2 release run, ``make handoff-1ghz``
-========  ==============  =====================  ========  ==================================
+==========  ==============  =====================  ========  ==================================
+revision    level           database               commit    run
+==========  ==============  =====================  ========  ==================================
+A0          ``xab_slice``   final slice layout     e8362b6   release run, ``make handoff``
+A0          ``xab_tile``    final tile layout      e8362b6   release run, ``make handoff``
+B0          ``xab_slice``   slice ECO              e8362b6   release run, ``make handoff-b0``
+B0          ``xab_tile``    tile ECO               e8362b6   release run, ``make handoff-b0``
+compact     ``xab_slice``   final slice layout     6463741   1.1 release run, ``make handoff-compact``
+compact     ``xab_tile``    final compact layout   6463741   1.1 release run, ``make handoff-compact``
+1ghz        ``xab_slice``   final 1 GHz slice      a9c3a63   1.2 release run, ``make handoff-1ghz``
+1ghz        ``xab_tile``    final 1 GHz tile       a9c3a63   1.2 release run, ``make handoff-1ghz``
+compact-B0  ``xab_slice``   slice ECO (1.0 B0)     d32580b   1.3 release run, ``make handoff-compact-b0``
+compact-B0  ``xab_tile``    compact tile ECO       d32580b   1.3 release run, ``make handoff-compact-b0``
+1ghz-B0     ``xab_slice``   1 GHz slice ECO        d32580b   1.3 release run, ``make handoff-1ghz-b0``
+1ghz-B0     ``xab_tile``    1 GHz tile ECO         d32580b   1.3 release run, ``make handoff-1ghz-b0``
+==========  ==============  =====================  ========  ==================================
 
 The A0 layouts of the release run equal those of the A0 run of record
 (commit 4dc6e5e) in every figure that ``runs/signoff.csv`` holds.

@@ -52,7 +52,40 @@ equivalence to RTL     equal, planted fault found    equal, planted faults found
 scan shift             24 chains                     4 and 24 chains
 =====================  ============================  ============================
 
-RELEASE_RUN_1_3
+**Release 1.3 is commit d32580b.** One ``make signoff SIGNOFF_RELEASE=1``
+from a clean checkout of that commit with an empty build folder built all ten
+configurations and gave SIGNOFF PASS with the release bars on every one of them
+(``xab_slice`` 29 checks, ``xab_tile`` 30, ``xab_slice-b0`` 30, ``xab_tile-b0``
+31, ``xab_tile-compact`` 30, ``xab_tile-compact-b0`` 31, ``xab_slice-1ghz`` 29,
+``xab_tile-1ghz`` 30, ``xab_slice-1ghz-b0`` 30, ``xab_tile-1ghz-b0`` 31), each
+figure within 2% of ``runs/signoff.csv``. It passed all 42 of its steps, with
+``signoff/pending`` empty, in 145 minutes on 15 cores, the layouts and own
+checks running beside the sign-off runs (``runs/release-r8-signoff.rst``).
+The seven layouts of release 1.2 rebuilt to the same DEFs as in the 1.2
+release run, and the three new ones to those of runs b0-compact-r1,
+b0-1g-slice-r2 and b0-1g-tile-r2. ``make model`` passed on the same commit,
+and the views of record of the new revisions come from ``make
+handoff-compact-b0 handoff-1ghz-b0`` in that checkout (``doc/integration.rst``).
+The commits after it change only documents, run records and the tools notes.
+
+Known limits of the new respins:
+
+- The compact tile's B0 keeps +37.9 ps of setup, 22.5 ps less than its A0,
+  because the drop detection loads the send net of quarter 1, which also
+  drives the ingress credit adder. The path is an A0 path, and no fix was
+  made since it passes.
+- The grade slice's respin paths keep +42.0 ps at SS on the respin's own
+  timing check, under A0's +45.3 ps there, and are the slice's worst paths in
+  that check. The sign-off's extraction reads the slice's worst path in the
+  adder lanes (+61.4 ps).
+- The grade top's respin paths keep +200.9 ps at SS, at the edge of the
+  derived bound, because seven far signals pass through spare buffers and
+  their long wires, which the derivation did not foresee.
+- The respin's timing check propagates no slew on nets that case analysis
+  holds constant (``scan_mode`` and its copies), so such nets are judged by the
+  sign-off's ``electrical`` check alone.
+- The grade's worst hold slack stays at +14.4 ps (slice) and +12.5 ps (top),
+  as in its A0.
 
 Release 1.2
 -----------

@@ -85,3 +85,6 @@ b0-1g-slice-r1,eco,0.3,0,15.0,not recorded,0,3393.4
 b0-1g-slice-r2,eco,61.4,0,14.4,not recorded,0,3393.4
 b0-1g-tile-r1,eco,42.0,0,2.2,not recorded,0,5618.6
 b0-1g-tile-r2,eco,63.6,0,12.5,not recorded,0,5618.6
+release-r8-tile-compact-b0,eco,37.9,0,15.3,not recorded,0,5843
+release-r8-slice-1ghz-b0,eco,61.4,0,14.4,not recorded,0,3393.4
+release-r8-tile-1ghz-b0,eco,63.6,0,12.5,not recorded,0,5618.6
