@@ -66,7 +66,9 @@ release run, and the three new ones to those of runs b0-compact-r1,
 b0-1g-slice-r2 and b0-1g-tile-r2. ``make model`` passed on the same commit,
 and the views of record of the new revisions come from ``make
 handoff-compact-b0 handoff-1ghz-b0`` in that checkout (``doc/integration.rst``).
-The commits after it change only documents, run records and the tools notes.
+The equivalence verdicts of the new respins, planted faults included, are
+excerpted in ``tools/logs/equivalence_b0_compact_1ghz.txt``. The commits after
+it change only documents, run records, the tools notes and that excerpt.
 
 Known limits of the new respins:
 
