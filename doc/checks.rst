@@ -107,10 +107,24 @@ target                      respin
 ``compact-b0-checks``       compact tile, over the 1.0 B0 slice
 ``slice-1ghz-b0-checks``    1 GHz slice
 ``tile-1ghz-b0-checks``     1 GHz tile, over the 1 GHz B0 slice
+``check-flat-b0``           flat timing of the 1.0 B0 tile, both modes at SS
+                            and FF
+``check-flat-compact-b0``   the same on the compact B0 tile
+``check-flat-1ghz-b0``      the same on the 1 GHz B0 tile
 ``b0-four-state``           four-state and random-start reset runs of the B0
                             RTL at 1.176 ns
 ``b0-four-state-1ghz``      the same at 1.000 ns
 ==========================  ====================================================
+
+The flat timing of each respin runs ``flat_timing.tcl`` on its top with the
+final netlist and SPEF of the B0 slice that it places, and with its A0's
+constraints and pass rule. The logs go to ``b0/xab_tile``,
+``b0/xab_tile_compact`` and ``b0/xab_tile_1ghz`` in ``CHECKS_BUILD``. Set
+``B0_BUILD`` and ``B0_1GHZ_BUILD`` to time the respins of another build
+folder. On the layouts of the 1.3 release run every func and hold figure is
+within 2 ps of its A0 (run b0-flat-r1). The worst are setup +25.2, +25.2 and
++42.0 ps at SS and hold +16.5, +15.7 and +1.1 ps at FF for the 1.0, compact
+and 1 GHz B0, the last at ``ing_ready`` as in A0.
 
 The timing check cannot see a slew on a net that case analysis holds constant
 in both modes (``scan_mode`` and its copies), so such a net is judged by the
@@ -312,4 +326,6 @@ What is not run
 The bad inputs are made from the slice's final views, except the channel
 fixture and the last flat timing row, which use a small tile DEF and the
 tile's final views. The tile's utilization is not a target and is not
-checked.
+checked. The respins' flat timing targets were seen to fail on a 60 ps cut
+of the grade's clock and on a missing netlist (run b0-flat-r1), but
+``check-faults`` does not repeat this, since it needs the B0 layouts.

@@ -93,6 +93,11 @@ layout_lane() {
   step four-state-b0-1ghz make -s b0-four-state-1ghz
   step queue-proof make -s proof
 
+  # Flat timing of each respin's top over its slices, once the layouts that it reads have passed
+  step_after flat-b0 "build-b0-slice build-b0-tile" make -s check-flat-b0
+  step_after flat-compact-b0 "build-b0-slice build-b0-compact" make -s check-flat-compact-b0
+  step_after flat-1ghz-b0 "build-b0-1ghz-slice build-b0-1ghz-tile" make -s check-flat-1ghz-b0
+
   # Prove each routed netlist equal to its RTL, and see each respin's proof fail on a planted fault
   step equiv-a0 make -s slice-equiv tile-equiv
   step equiv-b0-slice make -s slice-b0-equiv

@@ -28,7 +28,7 @@ ten configurations and passed all 42 steps with `signoff/pending` empty
 | `clk_core` period | 1.176 ns (1 GHz grade: at most 1.000 ns) | 1.176 ns | 1.176 ns | 1.176 ns | 1.176 ns | 1.000 ns | 1.000 ns |
 | setup slack at SS 0.63 V 100 C, 5% OCV, slice / tile | 35 ps uncertainty | +27.9 / +50.6 ps | +27.9 / +47.5 ps | +27.9 / +60.4 ps | +27.9 / +37.9 ps | +61.4 / +63.2 ps | +61.4 / +63.6 ps |
 | hold slack at FF, both modes, slice / tile | 8 ps uncertainty | +18.3 / +17.8 ps | +18.3 / +17.3 ps | +18.3 / +17.0 ps | +18.3 / +15.3 ps | +14.4 / +12.5 ps | +14.4 / +12.5 ps |
-| flat setup at SS / hold at FF (func) | no negative slack | +25.2 / +17.4 ps | not run | +25.2 / +17.6 ps | not run | +41.0 / +1.3 ps | not run |
+| flat setup at SS / hold at FF (func) | no negative slack | +25.2 / +17.4 ps | +25.2 / +16.5 ps | +25.2 / +17.6 ps | +25.2 / +15.7 ps | +41.0 / +1.3 ps | +42.0 / +1.7 ps |
 | fabric clock | 2.0 ns, asynchronous, scan shift at 10 ns | met in both modes | met | met | met | met | met |
 | port budgets | ingress 600 ps, K/V and drain 470 ps, broadcast 530 ps, AHB-Lite 900 ps | met | met | met | met | met | met |
 | sustained query block, 8 lanes | at most 640 cycles | 516 | 517 | 516 | 517 | 512 | 512 |
@@ -61,9 +61,10 @@ counts (`size`) and power come from the sign-off, the cycles from the bench
 runs `workload` and `conflict_free`, and the rest from `check-slice`,
 `check-slice-scheduler`, `check-tile` and `check-flat`. B0 keeps every A0 cell
 in place and size, so its utilization, channels, SLVT share and spare groups
-are A0's. No flat timing run of B0 is recorded, and the records give the drop
-of the 1.0 slice and the B0 tile as one figure. The sign-off reports its
-antenna check as not applicable at every level.
+are A0's. The B0 flat timing figures come from run b0-flat-r1 on the layouts
+of the 1.3 release run, and the records give the drop of the 1.0 slice and
+the B0 tile as one figure. The sign-off reports its antenna check as not
+applicable at every level.
 
 ## Status
 
@@ -86,7 +87,7 @@ antenna check as not applicable at every level.
 | 1 GHz `xab_tile-1ghz` | SIGNOFF PASS in a whole run (run tile-1g-r17, 29 checks, goals period 1.0 ns and die area 73,657 um2) and with the release bars in the 1.2 release run (commit a9c3a63); equivalence, `make checks-1ghz`, the four-state runs at 1.000 ns, `make handoff-1ghz` pass |
 | compact tile B0 | SIGNOFF PASS in a whole run (run b0-compact-r1, 30 checks, setup +37.9 ps, hold +15.3 ps), frozen included; change 2 on the compact top over the 1.0 B0 slices, 27 gates and 8 flops from four spare groups, every A0 cell kept, XOR below M1 empty, 24 chains shift; proved equal to the patched RTL, planted fault caught |
 | 1 GHz grade B0 | SIGNOFF PASS in whole runs (runs b0-1g-slice-r2, 29 checks, and b0-1g-tile-r2, 30 checks; setup +61.4 / +63.6 ps, hold +14.4 / +12.5 ps), frozen included; derivation and review B1 to B4 before the first run; every A0 cell kept, XOR below M1 empty, all chains shift, both levels proved equal to the patched RTL with planted faults caught, four-state runs of the B0 RTL pass at 1.000 ns |
-| open | no sign-off item; the known limits (typical-only SRAM views, so power, IR drop and slack at the SRAMs are estimates; the grade's thin flat hold at `ing_ready`; the compact B0's setup, 22.5 ps under its A0 from the loaded send net; the respins' own timing check sees no slew on constant nets; no flat timing run of any B0; mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
+| open | no sign-off item; the known limits (typical-only SRAM views, so power, IR drop and slack at the SRAMs are estimates; the grade's thin flat hold at `ing_ready`; the compact B0's setup, 22.5 ps under its A0 from the loaded send net; the respins' own timing check sees no slew on constant nets; mutant survivors with their reasons) are listed in `doc/release.rst` and `doc/verification.rst` |
 
 ## Building and testing
 
