@@ -21,6 +21,7 @@ include scripts/checks/checks.mk
 include scripts/checks/grade.mk
 include scripts/grade/paths.mk
 include scripts/hold_groups.mk
+include scripts/sram_duty.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/eco_layout.mk

@@ -1621,3 +1621,329 @@ hold). At the top the core side kept +277.0 ps in the first run, but the
 the respin check does not see on a net that case analysis holds constant.
 Reading the seven far signals through spare buffers cost 76 ps, and the
 respin paths keep +200.9 ps at SS.
+
+Revision C0
+-----------
+
+C0 is the next full-layer revision of the compact tile at 850 MHz. It keeps
+the outline (160.002 x 460.35 um), the pins, the feed points and the slice
+outline, writes both changes of B0 into its RTL (change 1 in the slice
+scheduler, change 2 in the top, see `Metal-only respin B0`_), and puts a clock
+gate in front of every SRAM that stops the SRAM's clock in each cycle in which
+it is not accessed. Its goal is a sign-off power of at most 190 mW at the
+sustained workload, against 210.43 mW for the compact tile's B0 (run
+b0-compact-r1). Every other target is that of the compact tile. This section
+derives the gates before C0's RTL is written.
+
+The compact tile's 210.37 mW (1.1 release run, ``make compact-power``) holds
+165.23 mW of SRAMs, 8.20 mW of clock trees, 36.01 mW of registers and logic
+and 0.92 mW of hold buffers at the top. Of the SRAM power, 68 mW is the fixed
+1.5 mW for each ``fakeram_256x64`` and 2.5 mW for each ``fakeram_256x128``
+that the limits add, and 5.2 mW is leakage (129 uW an SRAM). Nearly all the
+rest is the clock pin. In the kit's Liberty views of both cells, pin ``clk``
+has an internal power group without a ``when`` condition, which charges
+1.345 pJ for a rising and for a falling edge whether ``ce_in`` is high or not.
+At 850 MHz that is 2.29 mW an SRAM and 91.5 mW in the tile. A gated clock
+leaves the pin still and saves both edges. The sign-off runs the workload on
+the final netlist with the activity of every clock pin, so the gating counts
+in its figure. The tile's figure adds four times the power of the slice's own
+sign-off run, whose activity is that of ``dut.u_slice0`` in the same workload.
+
+Duty
+~~~~
+
+``make sram-duty`` runs the workload of the testbench (``+test=workload``) on
+A0's RTL in the simulator with a trace, and ``scripts/sram_duty.py`` counts at
+every rising edge of ``clk_core`` the phase and the ``ce_in`` of every SRAM.
+The phase is reset while the synchronized core reset is asserted, sweep while
+a slice clears its banks and returns its first credits, and otherwise the
+control's PHASE. ``make sram-duty-fault`` shows that the count fails on a trace
+that lacks the ``ce_in`` of one bank.
+
+Cycles with ``ce_in`` high, for one SRAM of each kind, in the run of
+``make sram-duty``:
+
+=======  ======  ============  ============  ============  ============
+phase    cycles  bank, slices  bank, slices  K/V buffer,   K/V buffer,
+                 0 and 1       2 and 3       K half        V half
+=======  ======  ============  ============  ============  ============
+reset    18      0             0             0             0
+sweep    266     256           256           0             0
+load     518     0             0             256           256
+run      2,293   1,248         1,152         1,138         1,153
+drain    727     512           512           0             0
+idle     84      0             0             0             0
+all      3,906   2,016 (52%)   1,920 (49%)   1,394 (36%)   1,409 (36%)
+=======  ======  ============  ============  ============  ============
+
+The sweep writes every word of the eight banks in 256 cycles. In the run every
+quarter reads the four banks of its group and writes them five cycles later,
+so a bank is enabled for two cycles with each quarter of its group. With
+ENC_ROWS = 50, slices 0 and 1 own 13 row blocks and slices 2 and 3 own 12, which
+is 416 and 384 quarters a query block and 1,248 and 1,152 cycles over the
+three blocks. The drain reads and zeroes 512 words, 256 in each group, so a
+bank is enabled for 512 cycles. The K/V buffer writes 256 beats into each half
+during the load. In the run it reads one beat in every cycle until the last
+pass is sent, reading again each beat that ``bc_ready`` held back, so each
+half is read in half of the run. The four banks of a group receive the same
+``ce``, as do the four SRAMs of a K/V half, so their counts are equal.
+
+The sign-off's own run of the same workload counts 3,930 cycles. Its drain is
+checked at the same time (4,491.394 ns in both logs), and its last STATUS
+polls end 24 cycles later, so its idle phase is 108 cycles. The figures below
+are taken over that run's 4,622.5 ns.
+
+Saving
+~~~~~~
+
+Behind its gate, an SRAM's clock pin toggles only in the cycles in which the
+gate is open, which are the cycles with ``ce_in`` high and the reset, during
+which every enable is forced on. The K/V gates use the registered enables of
+the next section, which are open 4 to 7 cycles more than ``ce_in``:
+
+=================  =========  ==========  ==========  ==========  ======  ========
+SRAM               gate open  clock pin,  gated       saving      SRAMs   saving
+                   (cycles)   A0 (mW)     (mW)        each (mW)           (mW)
+=================  =========  ==========  ==========  ==========  ======  ========
+bank, slice 0      2,034      2.29        1.18        1.10        4 x 8   35.3
+K/V buffer, K      1,419      2.29        0.83        1.46        4       5.8
+K/V buffer, V      1,431      2.29        0.83        1.45        4       5.8
+all                                                               40      47.0
+=================  =========  ==========  ==========  ==========  ======  ========
+
+The sign-off takes slice 0 four times, as the table does. Slices 2 and 3
+receive fewer quarters, so the banks of the four slices as traced save
+36.2 mW. ``make sram-duty`` prints 46.7 mW over its own 3,906 cycles.
+
+An ``ICGx1_ASAP7_75t_R`` takes about 1.4 fJ of internal energy in a cycle in
+which it is open and 0.3 fJ in one in which it is closed (groups of pins
+``CLK`` and ``GCLK`` in the kit's typical Liberty view). Its ``CLK`` pin adds
+2.2 fF to the tree net it hangs on, about 1.1 fJ a cycle at 0.7 V. That is at
+most 2.1 uW a gate and 0.09 mW for the 40 gates. The gates of A0 read 0.3 to
+0.9 uW each in the sign-off's instance table. The buffer behind each gate and
+its 26 fF net stop with the SRAM pin. They take 12 uW each in A0
+(``bank_clock_buffer_*`` and ``sram_clock*`` in the instance tables), and
+stopping them saves about 0.25 mW.
+
+=================================================  ==========
+C0 tile at the sustained workload                  power (mW)
+=================================================  ==========
+compact tile B0 (run b0-compact-r1)                210.43
+bank clock pins                                    -35.31
+K/V buffer clock pins                              -11.66
+clock buffers behind the gates                     -0.25
+40 clock gates                                     +0.09
+C0, expected                                       163.30
+goal                                               190
+=================================================  ==========
+
+C0 should read about 163 mW, 27 mW under its goal. A new synthesis and
+layout move the logic and trees (44 mW) by a few percent. Every SRAM figure
+rests on the typical-only fakeram views and is an estimate, as the compact
+tile's own power is. A C0 figure above 170 mW shows that a gate does not stop
+its clock as derived here.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Every gate is an ``xab_clock_gate`` with ``scan_en`` as its test enable and
+its enable forced on while the core reset is asserted:
+
+===============  ========================  ==========================================
+gate             instances                 enable, from registers only
+===============  ========================  ==========================================
+bank b           8 in each slice           ``bank_ce[b]``, the bank command register
+                                           of cycle 2 (``u_sched.bank_ce[b]``)
+K/V buffer, K    ``u_k0`` to ``u_k3``      K written in the load, K read in a pass,
+                                           or the last beat of a half
+K/V buffer, V    ``u_v0`` to ``u_v3``      V written in the load, V read in a pass,
+                                           or the last beat of a half
+===============  ========================  ==========================================
+
+.. code-block:: text
+
+   K: load_enable & !load_count_q[8] | run_phase & !all_sent & (!bc_beat_q[8] | &bc_beat_q[7:0]) | !rst_n
+   V: load_enable &  load_count_q[8] | run_phase & !all_sent & ( bc_beat_q[8] | &bc_beat_q[7:0]) | !rst_n
+
+``load_enable`` and ``run_phase`` come from the control's phase and slices-ready
+registers, and ``all_sent`` compares the pass register ``bc_pass_q`` with the
+run register of QBLOCKS.
+
+A bank is gated on its own register because the four banks of a group stand
+in the column between the banks of the other group, up to 250 um apart. One
+gate per group would need a tree of its own behind it. The SRAM samples
+``bank_ce`` at the edge after the register, so the register's output is the
+exact enable for that edge. The gate is open in the cycles with ``ce_in``
+high and in the reset, and in no other. The decision of the scheduler ends at
+the register's D input, and the gate reads its output, which in the 1.0 slice
+reaches the bank's ``ce_in`` with +707 ps at SS, so no gate touches the
+decision path.
+
+The K/V SRAMs of a half share one ``ce`` but stand in four columns 39.5 um
+apart, so each takes a gate of its own with the enable of its half. Their
+``ce`` comes from registers only, but through the nine-bit increment of the
+read address and three buffers to the eight SRAMs, and in the compact tile it
+reaches the SRAMs with +268 ps at SS. It would leave about +130 ps at a gate
+whose clock leads the SRAM's. The enables above take three to four gates.
+
+The read that the SRAMs take at an edge is the beat after ``bc_beat_q`` when
+``read_match_q`` is set. At ``bc_beat_q[7:0]`` = 255 that read already lies in
+the other half (beat 256, or beat 0 of the next pass). An enable from
+``bc_beat_q[8]`` alone keeps the gate closed for it. In the workload the count
+of ``make sram-duty`` finds 4 K reads and 3 V reads with ``ce_in`` high and
+that enable low. The enables above open both halves while ``bc_beat_q[7:0]``
+is 255 and miss no read in the count, at the cost of three to five cycles a
+half. The exact half of the read (``bc_beat_q[8]`` inverted when
+``read_match_q`` is set at beat 255) is equally valid.
+
+Clock tree
+~~~~~~~~~~
+
+The 1.0 slice hangs each bank pin on a ``BUFx4f_ASAP7_75t_L`` fed from the
+input net of the nearest leaf buffer (``flow/xab_slice/post_cts.tcl``). The
+gate cannot replace that buffer. Driving the pin's 25.6 to 27.1 fF from the
+leaf's 28 to 54 ps of slew, an ``ICGx1_ASAP7_75t_R`` takes about 190 ps and
+gives 366 ps of slew at SS (Liberty, before the 5% derate), against 54 to 59 ps
+and 79 ps for the buffer. The bank reads would lose about 140 ps, and the slew
+would pass the 227 ps limit of the fakeram view. The buffer therefore stays
+beside the pin and the gate stands beside it, where it drives about 2 fF and
+takes 30 to 32 ps at SS.
+
+The figures below come from the 1.0 slice's sign-off timing at SS, on its
+extracted parasitics and with the 5% derate. Each row gives the range over
+the eight banks:
+
+===============================  ==============  ==============  ==============
+bank clock at SS (ps)            1.0 slice       gate at the     gate one level
+                                                 1.0 tap         higher
+===============================  ==============  ==============  ==============
+tap on the tree                  279.5 to 286.1  279.5 to 286.1  242.4 to 250.0
+gate                                             32              32
+buffer and wire to the pin       60.7 to 70.4    60.7 to 70.4    60.7 to 70.4
+pin                              343.7 to 355.6  375.7 to 387.6  339.8 to 348.7
+worst bank read (``u_bank3``)    +27.9           about -4        about +31
+===============================  ==============  ==============  ==============
+
+At the 1.0 tap the gate makes the bank reads fail, so it takes its clock at
+least one level higher, two levels above the leaf. The worst bank read then
+keeps about +31 ps, and the other banks 3 to 8 ps more than in 1.0. Three
+levels above the leaf, as the grade's slice takes its bank clocks
+(``BANK_CLOCK_LEVELS`` = 3), the tap arrives at 217.6 to 224.8 ps, the pins at
+about 315 to 320 ps, and ``u_bank3`` keeps about +56 ps. The bank inputs give
+up the same time from the 640 ps that they keep at 850 MHz.
+
+The K/V SRAMs of the compact tile hang on a ``BUFx4f_ASAP7_75t_R`` beside
+each pin, and their pins arrive at 562 to 612 ps at SS. Their reads keep
++648 ps or more, but their write pins have 50 ps of hold in the fakeram view,
+so a later clock would bring back the hold buffers that `Hold buffers`_
+removed. One level above the compact tile's tap gives 39 to 44 ps for
+``u_k1``, ``u_k2``, ``u_v2``, ``u_k3`` and ``u_v3``, and only 20.5 ps for
+``u_k0``, ``u_v0`` and ``u_v1``, which take their gate's clock two levels
+higher (37.8 ps). Each gate's clock is taken from the first net above the
+tap that leads it by the gate's delay.
+
+Each enable is launched by a register at the edge before the one it gates,
+so it has nearly a cycle. ``bank_ce`` leaves its register at 442 ps in the
+1.0 slice and reaches the gate by about 0.5 ns through the reset term. The
+gate takes the next edge at about 1,409 ps at SS, with 63 ps of setup (Liberty)
+and 35 ps of uncertainty, which leaves about +0.8 ns. The K/V enables start at
+the egress registers (``bc_beat_q`` at 680 ps in the compact tile) and arrive
+by about 0.85 ns, against about 1.5 ns, which leaves about +0.65 ns. Each
+gate's clock leads that of the register that launches its enable, and the
+enable pin's hold in the Liberty view is negative, so no enable needs hold
+padding.
+
+Test mode and reset
+~~~~~~~~~~~~~~~~~~~
+
+In scan shift ``scan_en`` is 1 at every gate's test enable, which opens the
+gate whatever its enable, so the SRAMs are clocked at every shift edge as in
+A0. The 40 gates add 40 pins to the ``scan_en`` tree, eight along the bank
+column of each slice and eight in the K/V band. In the 1.0 slice the worst
+slew is already at such a pin of a lane gate (268 ps of 320 ps at SS), so the
+tree must reach the bank column through buffers of its own.
+
+In capture ``scan_en`` is 0 and ``scan_mode`` holds the synchronized resets
+inactive, so the reset term is off and each gate follows its scan-loaded
+registers. A bank is then clocked exactly when its scan-loaded ``bank_ce`` is
+high, which is when A0's bank would act on the edge. The K/V gates may also
+clock their SRAMs with ``ce_in`` low, which changes nothing in the SRAM.
+
+While the synchronized core reset is asserted, every enable is 1, so each
+gate's latch holds a known 1 from the first low phase of ``clk_core`` in the
+reset, and every SRAM clock follows ``clk_core``. The core reset clears
+``bank_ce`` and every register of the K/V enables, so each enable is known when
+the reset ends. The four-state run of C0 must show that no gated SRAM clock
+is unknown after reset. ``scripts/sram_duty.py`` fails on a trace in which an
+SRAM's clock pin or ``ce_in`` is unknown at a core edge after reset, or in
+which an SRAM sees no clock edge in a cycle with ``ce_in`` high, so it serves
+on C0's traces as well. In A0 an edge with ``ce_in`` low leaves the SRAM's
+read data unknown in the kit's model, and in C0 the SRAM holds its last word.
+No logic reads the data of such a cycle.
+
+Scheduler with change 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision paths of the 1.0 slice keep +160.9 ps at SS (sign-off of record).
+In B0 the hold gate of change 1 cost 49 to 60 ps on the eligible terms that it
+gates, one AND2 (about 40 ps at SS) and the detour to its spare group, and the
+worst respin path started at a count flop 12 um from its gates and kept
++85.1 ps (run b0-r2). In C0's RTL the hold term joins the issue selects of
+window entries 1 to 3 as one more input, which comes from three flops through
+two or three gates and settles long before the eligible terms. Synthesis
+places the count beside the decision logic and can take the hold term at the
+last gate of each select or merge it into the priority gates. The paths
+through entries 1 to 3 should lose 0 to 45 ps, and those through entry 0 and
+the drain issue nothing. The two new flops of the pass count take their D
+inputs from the selects, as the bank command registers do.
+
+The decision paths of C0 should therefore keep about +115 to +160 ps at SS.
+They must stay positive with the 35 ps uncertainty, and a figure under
++100 ps shows that change 1 costs more than one gate and that this
+derivation is wrong. The figure measured on C0's layout is added here once
+it is routed.
+
+Logic and trees
+~~~~~~~~~~~~~~~
+
+The lane slots and the broadcast and drain columns are already gated. What
+more gating could save has these upper bounds, taking every gated cycle's
+power as saved:
+
+=======================================  ==============  ==========  ==========
+candidate                                gated cycles    power now   at most
+                                         (of 3,930)      (mW)        (mW)
+=======================================  ==============  ==========  ==========
+ingress pin and quarter registers        1,619 (41%),    4.2         1.7
+(2,266 flops and their share of the      sweep, load,
+top tree) outside the run phase          drain, idle
+slice registers and trees in the load    626 (16%)       21.3        3.4
+and idle phases (4 slices x 5.3 mW)
+=======================================  ==============  ==========  ==========
+
+Together they would save at most 5 mW, about a tenth of the SRAM gates. The
+ingress registers time against the 600 ps budget with an early clock, and the
+slice takes ``in_valid`` in any cycle with no ready, so a slice gate would need
+an enable from the tile's credit loop a cycle ahead. Each gate would add risk
+at the ports, the slice boundary and the queue bound. The SRAM gates alone are
+expected to leave 27 mW under the goal, so C0 gates no logic or tree beyond
+A0's.
+
+Left to the layout
+~~~~~~~~~~~~~~~~~~
+
+The layout of C0 decides, and its runs record:
+
+- the level at which each gate takes its clock, each SRAM clock's arrival and
+  the worst bank read into the adder (about +31 ps one level above the 1.0
+  tap, about +56 ps three levels above the leaf),
+- the ``scan_en`` tree to the 40 new test enables and its slew,
+- the slack of the enable paths (about +0.8 ns for the banks and +0.65 ns for
+  the K/V buffer),
+- the scheduler's decision slack with change 1 (about +115 to +160 ps),
+- the sign-off power (about 163 mW against at most 190 mW).
+
+Every power figure above rests on the typical-only fakeram views and the
+Liberty energies of the gates, and every delay on Liberty tables at the
+slews and loads of the 1.0 slice and the compact tile, not on C0's layout.
+All are estimates.
