@@ -11,7 +11,10 @@ the first routed compact layout (run compact-r2). G1 to G10 come from a review o
 the derivation of the 1 GHz grade (*1 GHz grade*) against the requirements and
 the release 1.1 layouts timed at 1.000 ns. B1 to B4 come from a review of the
 derivation of the grade's respin (*Respin B0 of the grade*) against the
-requirements and the grade's routed layouts, before the respin was run. Each fix is written into the
+requirements and the grade's routed layouts, before the respin was run. D1
+comes from a review of the derivation of revision C0 (*Revision C0*), its SRAM
+clock gates, their enables, reset and test mode, its power saving and its
+clock timing, against the requirements and C0's draft RTL. Each fix is written into the
 *Specification of the tile*, in the section named in the table. No requirement was eased.
 
 .. list-table::
@@ -413,6 +416,22 @@ requirements and the grade's routed layouts, before the respin was run. Each fix
        at +50 ps.
      - Run b0-1g-slice-r2: the respin paths read +42.0 ps and the level's
        worst +41.2 ps in the same check.
+   * - D1
+     - *Revision C0* says that ``scripts/sram_duty.py`` fails on a trace in
+       which an SRAM's clock pin is unknown at a core edge after reset, so that
+       it also judges C0's traces. The script reads each clock pin just before the
+       rising edge of ``clk_core``, where a gated clock is 0 whatever its latch
+       holds. The workload trace of C0's RTL, with the clock of
+       ``u_slice2.u_bank5`` made unknown at 1,967 rising edges in cycles with
+       ``ce_in`` low, passes the script, while the gated clock check of the
+       four-state run fails on the same trace.
+     - low
+     - Test mode and reset names the gated clock check of the four-state run,
+       which reads every gated clock after each edge, as the check of unknown
+       SRAM clocks, and ``scripts/sram_duty.py`` only for the duty and for
+       edges missed while ``ce_in`` is high (Revision C0).
+     - ``make c0-four-state`` on C0's RTL (all 40 gated clocks known at every
+       edge after reset) and ``make c0-four-state-fault``.
 
 Checked and not taken as faults: the kit's ``SDFHx1`` Liberty and Verilog
 agree that QN is the inverse of the selected input, so the chains invert as

@@ -1874,10 +1874,12 @@ gate's latch holds a known 1 from the first low phase of ``clk_core`` in the
 reset, and every SRAM clock follows ``clk_core``. The core reset clears
 ``bank_ce`` and every register of the K/V enables, so each enable is known when
 the reset ends. The four-state run of C0 must show that no gated SRAM clock
-is unknown after reset. ``scripts/sram_duty.py`` fails on a trace in which an
-SRAM's clock pin or ``ce_in`` is unknown at a core edge after reset, or in
-which an SRAM sees no clock edge in a cycle with ``ce_in`` high, so it serves
-on C0's traces as well. In A0 an edge with ``ce_in`` low leaves the SRAM's
+is unknown after reset. Its gated-clock check (``make c0-four-state``) reads
+each of the 40 gated clocks at every core edge after reset and fails on an
+unknown one. ``scripts/sram_duty.py`` reads the clock pins just before each
+rising edge, where a gated clock is 0 whatever its latch holds, so on C0's
+traces it judges only the duty and an edge missed in a cycle with ``ce_in``
+high. In A0 an edge with ``ce_in`` low leaves the SRAM's
 read data unknown in the kit's model, and in C0 the SRAM holds its last word.
 No logic reads the data of such a cycle.
 
