@@ -52,3 +52,10 @@ SLICE_1GHZ_FLOW_TOOL = $(FLOW_TOOL) \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_slice_1ghz_post_route.tcl \
 	HOLD_REPAIR_TCL=$(CURDIR)/tools/hooks/xab_slice_1ghz_hold.tcl
 TILE_1GHZ_FLOW_TOOL = $(FLOW_TOOL) CTS_ARGS="-buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_post_route.tcl HOLD_ROUTED_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_route.tcl HOLD_TREE_TCL=$(CURDIR)/tools/hooks/xab_tile_1ghz_hold_tree.tcl
+
+# Revision C0: the same synthesis scripts on C0's sources, and the grade's layout hooks, whose
+# hold repairs pad only the ends that miss the margin
+SLICE_C0_SYNTH = $(SLICE_SYNTH)
+TILE_C0_SYNTH = $(TILE_SYNTH)
+SLICE_C0_FLOW_TOOL = $(SLICE_1GHZ_FLOW_TOOL)
+TILE_C0_FLOW_TOOL = $(TILE_1GHZ_FLOW_TOOL)

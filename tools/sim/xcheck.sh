@@ -33,10 +33,17 @@ judge() {
 cd "$root"
 failed=0
 
+# Dump the four-state run's trace to XCHECK_VCD when it is set
+trace=()
+if [ -n "${XCHECK_VCD:-}" ]; then
+  echo "four-state run: trace in $XCHECK_VCD"
+  trace=(-vcd "$XCHECK_VCD")
+fi
+
 # Four states from power-up: no control output may be unknown after reset
 echo "four-state run"
 poppy sim -f "$build/files.f" --top xab_tile_tb --seed "$seed" --threads 2 --build-threads 2 \
-  +test=short "+period_ns=$period" > "$build/four_state.log" 2>&1
+  "${trace[@]}" +test=short "+period_ns=$period" > "$build/four_state.log" 2>&1
 judge "four-state short run" $? "$build/four_state.log" || failed=$((failed + 1))
 
 # Random start state of the tile, then the reset runs
