@@ -17,8 +17,11 @@ include flow/xab_tile/xab_tile.mk
 include flow/xab_tile_compact/xab_tile_compact.mk
 include flow/xab_slice_1ghz/xab_slice_1ghz.mk
 include flow/xab_tile_1ghz/xab_tile_1ghz.mk
+include flow/xab_slice_c0/xab_slice_c0.mk
+include flow/xab_tile_c0/xab_tile_c0.mk
 include scripts/checks/checks.mk
 include scripts/checks/grade.mk
+include scripts/checks/c0.mk
 include scripts/grade/paths.mk
 include scripts/hold_groups.mk
 include scripts/sram_duty.mk

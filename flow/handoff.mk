@@ -156,3 +156,9 @@ handoff-1ghz-b0:
 	cp constraints/xab_slice_shift.sdc constraints/xab_tile_shift.sdc $(HANDOFF_1GHZ_B0_CONSTRAINTS)/
 	$(MAKE) --no-print-directory handoff HANDOFF_REV=1ghz-B0 HANDOFF_CONSTRAINTS=$(HANDOFF_1GHZ_B0_CONSTRAINTS) \
 		HANDOFF_SLICE_DB=$(B0_1GHZ_SLICE_RESULTS) HANDOFF_TILE_DB=$(B0_1GHZ_TILE_RESULTS)
+
+# Revision C0 of the compact tile, with its own slice, on the release constraints
+.PHONY: handoff-c0
+handoff-c0:
+	$(MAKE) --no-print-directory handoff HANDOFF_REV=C0 \
+		HANDOFF_SLICE_DB=$(SLICE_C0_RESULTS) HANDOFF_TILE_DB=$(TILE_C0_RESULTS)
