@@ -130,6 +130,42 @@ The timing check cannot see a slew on a net that case analysis holds constant
 in both modes (``scan_mode`` and its copies), so such a net is judged by the
 sign-off's ``electrical`` check alone (run b0-1g-tile-r1).
 
+Revision C0 has targets of its own in ``scripts/checks/c0.mk``, beside the
+layout checks of its final views:
+
+=========================  ====================================================
+target                     what it runs
+=========================  ====================================================
+``c0-four-state``          four-state and random-start reset runs of the C0
+                           RTL at 1.176 ns with the B0 testbench, and the check
+                           that the 40 gated SRAM clocks are 0 or 1 at every
+                           core edge after reset
+``c0-four-state-fault``    the gated clock check on a table with one bank
+                           clock unknown, which must fail
+``proof-c0``               the queue occupancy proof on C0's scheduler, with
+                           its must-fail shorter loop
+``model-c0``               the pipeline model with change 1, and copies with a
+                           limit of two passes and of six cycles, which must
+                           fail (outside CI)
+=========================  ====================================================
+
+``c0-four-state`` takes C0's file list from ``designs/xab_tile-c0.json``, so it
+follows the sign-off configuration. It has ``tools/sim/xcheck.sh`` dump the
+four-state run's trace (``XCHECK_VCD``), ``tools/sim/trace_table.py`` reads
+``rst_core_n`` and the outputs of the gates ``u_bank0_gate`` to
+``u_bank7_gate`` of each slice and ``u_k0_gate`` to ``u_v3_gate`` of the K/V
+buffer at every edge of ``clk_core``, and ``gated_clocks.py`` judges that
+table. It fails unless it finds exactly 40 gates, each 0 or 1 at every edge
+after ``rst_core_n`` first rises and open at least once after it. The runs and
+the table go to ``C0_XCHECK_BUILD`` (default ``build/c0/xcheck``), and
+``c0-four-state-fault`` makes the table first when it is missing. The proof
+and the model write to ``C0_PROOF_BUILD`` and ``C0_MODEL_BUILD`` (under
+``build/c0``). In run c0-verify-r1 ``c0-four-state`` passed all four runs and
+judged 4,102 edges, ``c0-four-state-fault`` failed the bad table with ``FAIL:
+gated clocks: 1 unknown after reset, 0 never open``, ``proof-c0`` passed in
+8 min 42 s and ``model-c0`` in 1 min 52 s (*Verification of the tile*,
+section Revision C0).
+
 What each check measures
 ------------------------
 

@@ -37,6 +37,13 @@ slice_pipeline_b0         pass   change 1 with the corrected block term
 The three pipeline checks are the same file with the constant ``VARIANT`` set
 to 0, 1 and 2.
 
+A second argument to the script names the checks to run, which by default are
+the five above. Two more run only when named, and ``make model-c0`` runs them
+with ``slice_pipeline_b0``: ``slice_pipeline_b0_two_passes`` and
+``slice_pipeline_b0_six_cycles`` set the limits of variant 2 to two passes and
+to six cycles, and each must find a counterexample, so the bounds of change 1
+(three passes, seven cycles) are exact.
+
 Run model
 ---------
 

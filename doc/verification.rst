@@ -797,3 +797,203 @@ reset runs, the scan shift, the mutants and the coverage run on B0 as on A0
 (``make signoff``). The
 equivalence and timing of S4 and the crossing check of S5 belong to the
 sign-off of B0.
+
+Revision C0
+-----------
+
+C0 writes the function of B0 into the RTL and gates the clock of every SRAM
+(*Specification of the tile*, section Revision C0). Each of the 32 banks has
+a gate enabled by its bank command register ``bank_ce`` or by the slice's
+reset, and each of the 8 K/V SRAMs has one enabled from the egress band's
+registered load count and broadcast beat, with the K and V halves apart. All
+40 take ``scan_en`` as test enable. The changed files are in ``rtl_c0/``, and
+``designs/xab_slice-c0.json`` and ``designs/xab_tile-c0.json`` list them with
+the unchanged files of ``rtl/``. Both sign-off configurations run the B0
+testbench as it is, so every check of `Revision B0`_ holds C0 too.
+
+The figures below come from run c0-verify-r1, on the C0 sources as those
+design files list them.
+
+=====================================  ==========================  ===========================================
+run                                    target or command           result
+=====================================  ==========================  ===========================================
+testbench, all 12 runs (Verilator)     the mutant check's run      pass, ``sustained_block_cycles`` 517,
+                                       without a mutant            ``conflict_free_block_cycles`` 512
+mutants, slice                         ``signoff run               28 of 30 (93.3%), control 17 of 20 (85%),
+                                       signoff/xab_slice-c0.toml   231 s on two threads
+                                       --only mutants``
+mutants, tile                          the same on                 26 of 30 (86.7%), control 16 of 20 (80%),
+                                       ``xab_tile-c0.toml``        779 s on two threads
+four-state and random-start runs       ``make c0-four-state``      4 of 4 pass
+gated SRAM clocks after reset          ``make c0-four-state``      all 40 are 0 or 1 at each of the 4,102 core
+                                                                   edges after ``rst_core_n`` rises
+the same check on a bad table          ``make                      fails as it must
+                                       c0-four-state-fault``
+queue occupancy proof                  ``make proof-c0``           bound proved, nine reached, shorter loop
+                                                                   overflows
+pipeline model with change 1           ``make model-c0``           no error, passes and wait bounded
+reference model                        ``make model-test``         99 passed
+=====================================  ==========================  ===========================================
+
+Mutants of C0
+~~~~~~~~~~~~~
+
+The draw comes from C0's own text, so its numbers do not match those of A0
+or B0. The bars are 85% of the whole draw and 70% of its control part, and
+both levels pass them. Every survivor either leaves a clock gate open, shuts
+one only while the reset holds every command of its SRAM low, or is one of
+A0's or B0's survivors in unchanged logic.
+
+=============  ================================  ===========================================================
+survivor       where                             why it survives
+=============  ================================  ===========================================================
+slice 6        ``u_bank4_gate`` enable stuck     gate always open, more power, same function
+               at 1
+slice 7        test enable of ``u_bank0_gate``   ``SE`` is 1 while ``scan_en`` is 0, so the gate is always
+               inverted                          open in ``func``
+slice 98,      reset term of a bank gate stuck   gate always open (98, 109) or open whenever the reset is
+tile 107,      at 1 or inverted (banks 2 and 3)  released (107), more power, same function
+tile 109
+tile 11        reset term of ``u_slice2``        the gate stays shut during a core reset. The reset holds
+               ``u_bank4_gate`` lost             ``bank_ce`` low, so no access is lost, and the clearing
+                                                 sweep opens the gate through ``bank_ce`` from its first
+                                                 write after the reset
+tile 99        the read term of ``kv_k_ce``      the K SRAMs see ``ce`` high whenever their gate is open. The
+               stuck at 1                        extra edges fall in the load phase while the K half is
+                                                 loaded, with ``we`` low, and read a word that no output
+                                                 uses, or at a core reset, after which the buffer must be
+                                                 loaded again
+tile 13        ``pending_q & !flip`` stuck at    a padded-row drop that comes while the previous flip is on
+               0 in ``u_pad_drop_sync``          its way back is lost. The flip returns at most two core
+                                                 cycles after the fabric synchronizer takes it, before the
+                                                 fabric edge after the one that sets PAD_DROP, so a W1C can
+                                                 never fall between the two drops (a clear in the set's own
+                                                 cycle loses to the set), and the bit already shows the
+                                                 earlier drop. The argument needs the core clock faster than
+                                                 the fabric clock, which holds in ``func``. B0 of the
+                                                 release run leaves the same survivor
+                                                 (tile 11 of its draw)
+slice 99,      reset term of a partial slot's    as A0's tile 9, 107 and slice 97 in `Mutants`_
+tile 9         gate lost
+slice 97       drain start left out of the       as A0's slice 96
+               drain's ``busy``
+tile 0         write flag in the ready state     as A0's tile 0
+tile 92        ``bc_kind`` without reset         as A0's tile 92. ``make c0-four-state`` catches it: a
+                                                 copy of C0 without that reset fails the four-state run with
+                                                 ``core control output unknown: ... bc_kind x``
+=============  ================================  ===========================================================
+
+Each draw holds one mutant that shuts an SRAM gate where an access needs it. Slice
+mutant 90 (``bank_ce[4]`` stuck at 0 in the enable of ``u_bank4_gate``) is
+caught by ``conflict_free``, and tile mutant 10 (the clock pin of
+``u_slice0.u_bank0_gate`` stuck at 1) by the same run. Beyond the draw,
+twelve broken copies of the C0 RTL ran all 12 runs of the B0 testbench in the
+four-state simulator. Every copy that shuts a gate where an access needs it failed every
+run, and every copy that opens a gate or drops its reset term passed every
+run:
+
+=================================================  ========================================================
+broken copy                                        first failure, ``workload``
+=================================================  ========================================================
+K gate without its load term                       ``broadcast pass 0 beat 0 data wrong``
+K gate without its read term                       ``broadcast pass 0 beat 0 data wrong``
+V gate without its load term or its read term      ``broadcast pass 0 beat 256 data wrong``
+K gate opened for the V half, in load or in read   ``broadcast pass 0 beat 0 data wrong``
+bank gate 0 or 7 shut in every slice               ``drain beat 0 kind 0 row 0 element 0: xxxx, expected
+                                                   1ec0`` (bank 7: beat 1, element 14)
+K gate always open, K gate without reset term,     pass
+bank gate 3 always open or without reset term
+=================================================  ========================================================
+
+Gated clocks after reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make c0-four-state`` copies ``tb/``, applies the B0 patch and runs
+``tools/sim/xcheck.sh`` on C0's file list, which it reads from
+``designs/xab_tile-c0.json``. The four-state run also dumps its trace, and
+``tools/sim/trace_table.py`` turns it into a table of ``rst_core_n`` and the
+40 gate outputs (``u_slice0`` to ``u_slice3``, ``u_bank0_gate`` to
+``u_bank7_gate``, and ``u_kvbuf``, ``u_k0_gate`` to ``u_v3_gate``) at every
+edge of ``clk_core``. ``scripts/checks/gated_clocks.py`` then fails if it
+does not find exactly 40 gates, if the reset never rises, if any gate is
+neither 0 nor 1 at an edge after the reset first rises, or if a gate never
+opens after it. The ``short`` run opens all 40: the banks for the clearing
+sweep and the run, the K/V SRAMs for the load and the broadcast.
+
+The check was seen to fail twice. ``make c0-four-state-fault`` makes the
+bank 5 clock of ``u_slice2`` unknown at one rising edge in the last third of
+the table and expects ``FAIL: gated clocks: 1 unknown``. Once, on a copy of
+``xab_tile.sv`` that leaves the K clock enable of ``u_kvbuf`` unconnected, the
+check reported all four K clocks unknown from the end of the reset and never
+open, ``FAIL: gated clocks: 4 unknown after reset, 4 never open``. The
+four-state ``short`` run itself passed on that copy, because the K SRAM model
+takes a rise to X as an edge, and only the random-start runs failed
+(``broadcast pass 0 beat 0 data wrong``).
+
+Queue proof and pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make proof-c0`` runs ``formal/run.sh`` on ``formal/queue_bound_c0.sby``,
+which is ``queue_bound.sby`` with C0's scheduler, on the same solver
+(``smtbmc yices``). Both schedulers give the same verdicts and steps. Change 1 holds
+younger beats only while the oldest waits, and the oldest still waits on a
+decision of the five cycles before, so the queue bound of *Specification of
+the tile*, section Input queue and ready loop, still holds.
+
+=====================  ===============================  ===============================
+task                   A0 scheduler (``make proof``)    C0 scheduler (``make proof-c0``)
+=====================  ===============================  ===============================
+bound of nine          proved by induction in 2 min     proved by induction in 8 min
+                       36 s                             14 s
+nine beats waiting     reached in 24 cycles             reached in 24 cycles
+loop of six cycles     overflow at step 26              overflow at step 26
+whole script           3 min 0 s                        8 min 42 s
+=====================  ===============================  ===============================
+
+The pipeline model already has change 1 as its variant 2, which is C0's rule
+(*Protocol models*, section Change 1 of B0). ``make model-c0`` runs that
+variant and two copies with tighter limits, which must fail, on two threads
+in 1 min 52 s:
+
+============================  =========  ===========  =====  ======================================
+check                         states     rules fired  time   result
+============================  =========  ===========  =====  ======================================
+slice_pipeline_b0             1,860,143  15,423,226   99 s   no error: data, order, deadlock, at
+                                                             most 3 passes and 7 cycles
+slice_pipeline_b0_two_passes  843        1,567        0 s    third pass found, as expected
+slice_pipeline_b0_six_cycles  314,113    1,201,992    8 s    seven-cycle wait found, as expected
+============================  =========  ===========  =====  ======================================
+
+Change 1 bounds the passes over the oldest beat at 3, against 5 in A0, but
+not its wait: the oldest beat still waits up to 7 cycles as the oldest, as in
+A0. In the trace that the six-cycle copy finds, the slice gets (0,0,0) three
+times, (1,0,0), (1,0,1), two empty cycles, (0,1,1), (1,1,0), an empty cycle
+and (0,0,0) three times. The second (0,0,0) issues in cycle 9, and the third
+is the oldest from cycle 10. The group A beats (0,1,1) and (1,1,0) pass it in
+cycles 10 and 11, its own tag holds it until cycle 14, and their writes keep
+group A busy in 15 and 16, so it issues in 17 after two passes. The hold after
+three passes does not shorten this wait. The model leaves out the clock gates, which
+change no cycle of the pipeline, as well as what *Protocol models*, section
+Left out, lists.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+Neither change alters a sum that the reference model gives. Change 1 only
+delays younger beats, and beats of one tag keep their order, so every
+accumulator adds its partials in arrival order in any issue order, and the
+model has no issue cycles. Change 2 adds STATUS bit 10 (PAD_DROP) and its W1C,
+which the model gives for ``Tile(revision="B0")`` and reads as 0 for every
+other revision. A test of C0 against the model must therefore take the B0
+revision, not a revision named C0. The clock gates change no result.
+
+Not run on C0
+~~~~~~~~~~~~~
+
+The coverage and gate-level simulation of the sign-off, the whole sign-off
+runs and the scan shift were not run here. The mutant check used its default
+seed only. The broken copies ran in the four-state simulator, not in the
+sign-off's Verilator runs. The pipeline model, the queue proof and the
+testbench see no clock gate, so they cover the gates only through the data
+that the SRAMs return. The gated clock check reads the four-state ``short``
+run alone, not the reset runs.

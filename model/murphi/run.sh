@@ -5,16 +5,22 @@ set -euo pipefail
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${1:-$root/build/model}
+selected=${2:-"run_protocol run_protocol_no_reset slice_pipeline_a0 slice_pipeline_b0_patched slice_pipeline_b0"}
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 threads=2
 failures=0
+ran=0
 
 # Generate, compile and run one model. Expect is "pass" or the text of the
 # property that must fail. Remaining arguments are sed edits of the constants.
 check() {
   local name=$1 source=$2 expect=$3
   shift 3
+  if [[ " $selected " != *" $name "* ]]; then
+    return 0
+  fi
+  ran=$((ran + 1))
   local model=$build/$name.m
   local log=$build/$name.log
   local options=(--threads "$threads")
@@ -75,6 +81,16 @@ check slice_pipeline_b0_patched "$here/slice_pipeline.m" "passed over a bounded 
 check slice_pipeline_b0 "$here/slice_pipeline.m" pass \
   -e 's/^  VARIANT: .*/  VARIANT: 2;/' -e 's/^  PASS_LIMIT: .*/  PASS_LIMIT: 3;/'
 
+# Exact bounds of change 1, run only when named: a limit of two passes or six cycles must fail
+check slice_pipeline_b0_two_passes "$here/slice_pipeline.m" "passed over a bounded number of times" \
+  -e 's/^  VARIANT: .*/  VARIANT: 2;/' -e 's/^  PASS_LIMIT: .*/  PASS_LIMIT: 2;/'
+check slice_pipeline_b0_six_cycles "$here/slice_pipeline.m" "waits a bounded number of cycles" \
+  -e 's/^  VARIANT: .*/  VARIANT: 2;/' -e 's/^  PASS_LIMIT: .*/  PASS_LIMIT: 3;/' -e 's/^  WAIT_LIMIT: .*/  WAIT_LIMIT: 6;/'
+
+if [ "$ran" -eq 0 ]; then
+  echo "models: none of \"$selected\" is a check"
+  exit 1
+fi
 if [ "$failures" -ne 0 ]; then
   echo "models: $failures failed"
   exit 1
