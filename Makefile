@@ -29,6 +29,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/eco_layout.mk
 include eco/eco_revisions.mk
+include scripts/checks/b0_flat.mk
 
 # Reference model tests
 model-test:

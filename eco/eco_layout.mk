@@ -32,7 +32,7 @@ B0_TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SLICE_VIEWS=$(B0_SLICE_VIEWS) SLICE_GDS=$(B0_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
 
 .PHONY: slice-b0 slice-b0-synth slice-b0-views slice-b0-checks slice-b0-equiv tile-b0 tile-b0-synth \
-	tile-b0-equiv tile-b0-equiv-fault tile-b0-checks check-flat-b0
+	tile-b0-equiv tile-b0-equiv-fault tile-b0-checks
 
 # A level's respin: level, A0 results, B0 work folder, flow call. Copy A0's final files, find the
 # nets that the change joins, make the change and route it, then run the flow's final report and
@@ -74,22 +74,6 @@ b0_timing = status=0; \
 				CHECK_MODE=$$mode CHECK_TOP=$(1) CHECK_NETLISTS="$(2)/results/asap7/$(1)/base/6_final.v $(4)" $(5) \
 				CHECK_SPEF=$(2)/results/asap7/$(1)/base/6_final.spef CHECK_SDC=constraints/$(3)_$$mode.sdc \
 				tools/timing/run_tcl.sh eco/b0_timing.tcl $(2)/reports/asap7/$(1)/base/b0_timing_$${mode}_$$corner.log \
-				|| status=1; \
-		done; \
-	done; \
-	exit $$status
-
-# Flat timing of a respin's top over its four slices, both modes at both corners, with A0's
-# script and constraints: log folder, top results, slice results, func SDC, shift SDC
-b0_flat_timing = status=0; \
-	for mode_sdc in func:$(strip $(4)) shift:$(strip $(5)); do \
-		mode=$${mode_sdc%%:*}; \
-		sdc=$${mode_sdc\#*:}; \
-		for corner in SS FF; do \
-			$(call check_timing,$(CHECKS)/flat_timing.tcl,$(1)/flat_$${mode}_$${corner}.log,\
-				CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_TOP=xab_tile \
-				CHECK_NETLISTS="$(2)/6_final.v $(3)/6_final.v" CHECK_SPEF=$(2)/6_final.spef \
-				CHECK_BLOCK_SPEF="xab_slice $(3)/6_final.spef" CHECK_SDC=$$sdc) \
 				|| status=1; \
 		done; \
 	done; \
@@ -166,7 +150,3 @@ tile-b0-checks:
 		--top xab_tile --chains 24 --clocks clk_core clk_fabric \
 		--hold scan_en=1 scan_mode=1 rst_core_n=1 rst_fabric_n=1 \
 		$(SCAN_MODELS) --build $(B0_TILE_WORK)/scan
-
-check-flat-b0:
-	$(call b0_flat_timing,$(CHECKS_BUILD)/b0/xab_tile,$(B0_TILE_RESULTS),$(B0_SLICE_RESULTS),\
-		constraints/xab_tile_func.sdc,constraints/xab_tile_shift.sdc)

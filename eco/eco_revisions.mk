@@ -38,7 +38,7 @@ B0_COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(B0_COMPACT_RESULTS)/a0_final.v \
 	SLICE_VIEWS=$(B0_SLICE_VIEWS) SLICE_GDS=$(B0_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
 
-.PHONY: compact-b0 compact-b0-checks compact-b0-equiv compact-b0-equiv-fault check-flat-compact-b0
+.PHONY: compact-b0 compact-b0-checks compact-b0-equiv compact-b0-equiv-fault
 
 compact-b0:
 	@test -f $(B0_SLICE_VIEWS)/xab_slice_slow.lib -a -f $(B0_SLICE_WORK)/final/xab_slice.gds \
@@ -51,10 +51,6 @@ compact-b0-checks:
 		$(B0_SLICE_RESULTS)/6_final.v,CHECK_BLOCK_SPEF="xab_slice $(B0_SLICE_RESULTS)/6_final.spef")
 	$(call b0_scan,$(B0_COMPACT_WORK)/final/xab_tile.v $(B0_SLICE_RESULTS)/6_final.v,xab_tile,24,clk_core clk_fabric,\
 		$(TILE_SCAN_HOLD),$(B0_COMPACT_WORK)/scan)
-
-check-flat-compact-b0:
-	$(call b0_flat_timing,$(CHECKS_BUILD)/b0/xab_tile_compact,$(B0_COMPACT_RESULTS),$(B0_SLICE_RESULTS),\
-		constraints/xab_tile_func.sdc,constraints/xab_tile_shift.sdc)
 
 # The compact top shares the tile's synthesis, so the proof takes the same stages
 compact-b0-equiv:
@@ -94,7 +90,7 @@ B0_1GHZ_TILE_FLOW = ECO_FAR_SIGNAL_UM=30 $(MAKE) --no-print-directory -f $(FLOW_
 
 .PHONY: slice-1ghz-b0 slice-1ghz-b0-views slice-1ghz-b0-synth slice-1ghz-b0-checks slice-1ghz-b0-equiv \
 	slice-1ghz-b0-equiv-fault tile-1ghz-b0 tile-1ghz-b0-synth tile-1ghz-b0-checks tile-1ghz-b0-equiv \
-	tile-1ghz-b0-equiv-fault check-flat-1ghz-b0 b0-four-state-1ghz
+	tile-1ghz-b0-equiv-fault b0-four-state-1ghz
 
 # Slice
 
@@ -153,10 +149,6 @@ tile-1ghz-b0-checks:
 		$(B0_1GHZ_SLICE_RESULTS)/6_final.v,CHECK_BLOCK_SPEF="xab_slice $(B0_1GHZ_SLICE_RESULTS)/6_final.spef")
 	$(call b0_scan,$(B0_1GHZ_TILE_WORK)/final/xab_tile.v $(B0_1GHZ_SLICE_RESULTS)/6_final.v,xab_tile,24,\
 		clk_core clk_fabric,$(TILE_SCAN_HOLD),$(B0_1GHZ_TILE_WORK)/scan)
-
-check-flat-1ghz-b0:
-	$(call b0_flat_timing,$(CHECKS_BUILD)/b0/xab_tile_1ghz,$(B0_1GHZ_TILE_RESULTS),$(B0_1GHZ_SLICE_RESULTS),\
-		$(TILE_1GHZ_FUNC_SDC),$(TILE_1GHZ_SHIFT_SDC))
 
 # The grade's top holds SLVT cells, which the proof's libraries must include
 tile-1ghz-b0-equiv:
