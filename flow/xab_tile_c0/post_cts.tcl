@@ -62,7 +62,15 @@ foreach net [$block getNets] {
   }
 }
 foreach {pin original} $::sram_clock_pins {
-  lassign [pin_location $pin] x y
+  # Find the tap from the SRAM pin, as the other tiles do. From the gates' placed spots, all
+  # eight took one weak net, whose slew then made the K/V load registers below it 59 ps late.
+  set sram ""
+  foreach iterm [[[[$pin getInst] findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+      set sram $iterm
+    }
+  }
+  lassign [pin_location $sram] x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -101,17 +109,10 @@ foreach {pin original} $::sram_clock_pins {
 
   # Move the gate beside the SRAM pin and drive the pin through a buffer there, since the
   # gate's output stage alone gives the pin a slew of some 350 ps at the slow corner
-  set sram ""
-  foreach iterm [[[[$pin getInst] findITerm GCLK] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
-      set sram $iterm
-    }
-  }
-  lassign [pin_location $sram] sram_x sram_y
-  [$pin getInst] setLocation $sram_x $sram_y
+  [$pin getInst] setLocation $x $y
   [$pin getInst] setPlacementStatus PLACED
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins [[$sram getInst] getName]/clk] \
-    -location [list [expr {double($sram_x) / $dbu}] [expr {double($sram_y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock -net_name sram_clock
   puts "Clock tree: [[$pin getInst] getName] from [$parent getName], above [[$best getInst] getName]"
 }
 

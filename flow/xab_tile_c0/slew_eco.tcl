@@ -3,7 +3,7 @@
 # A top net that leaves a slice channel for a pin at the edge strips must run round a slice
 # through a band, since no horizontal layer crosses the slices. The routed repair could not
 # bring such a scan_mode copy under its slew limit, each buffer it tried running round as
-# well. Give every pin that is past its limit a buffer of its own, halfway between its driver
+# well. Give every pin near or past its limit a buffer of its own, halfway between its driver
 # and the pin, so that each of the two wires is some half as long, and route them again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START_DB) $::env(ECO_START_SDC)
@@ -21,14 +21,16 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Find the load pins past their slew limit on the extracted wires
+# Find the load pins within the margin of their slew limit on the extracted wires. The sign-off's
+# extraction read a pin past its limit that this session read under it, so the margin keeps 20 ps
+# in hand.
 proc slew_violators {report} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-  report_check_types -max_slew -violators > $report
+  report_check_types -max_slew -max_count 100 > $report
   set pins {}
   set source [open $report]
   foreach line [split [read $source] \n] {
-    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+} $line -> pin]} {
+    if {[regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack] && $slack < 20.0} {
       lappend pins $pin
     }
   }
@@ -37,11 +39,11 @@ proc slew_violators {report} {
 }
 
 set pins [slew_violators $report]
-puts "ECO: [llength $pins] pins past their slew limit: $pins"
+puts "ECO: [llength $pins] pins within 20 ps of their slew limit: $pins"
 set index 0
 foreach pin $pins {
   set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
     continue
   }
   set driver ""
@@ -78,5 +80,5 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_slew_eco_route_drc.rpt -verbo
 global_connect
 
 set left [slew_violators $report]
-puts "ECO: [llength $left] pins past their slew limit after the change: $left"
+puts "ECO: [llength $left] pins within 20 ps of their slew limit after the change: $left"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -168,6 +168,7 @@ class ChainError(Exception):
 
 def next_stops(modules, module, net, inversions, depth=0):
     """Places where the chain goes on from a net, through buffers and inverters only."""
+    # A chain head far from its scan input pin can sit behind some 40 repair buffers
     stops = []
     for instance, pin in module.loads.get(net, []):
         if instance.cell in modules:
@@ -175,7 +176,7 @@ def next_stops(modules, module, net, inversions, depth=0):
                 stops.append(("block", instance, pin, inversions))
         elif SCAN_FLOP.match(instance.cell) and pin == "SI":
             stops.append(("flop", instance, pin, inversions))
-        elif (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)) and pin == "A" and depth < 32:
+        elif (BUFFER.match(instance.cell) or INVERTER.match(instance.cell)) and pin == "A" and depth < 128:
             extra = 1 if INVERTER.match(instance.cell) else 0
             if "Y" in instance.outputs:
                 stops.extend(next_stops(modules, module, instance.outputs["Y"], inversions + extra, depth + 1))
