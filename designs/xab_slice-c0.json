@@ -39,11 +39,11 @@
       "rtl_c0/xab_tile_regs.sv",
       "rtl/xab_tile_bridge.sv",
       "rtl_c0/xab_tile.sv",
-      "build/b0/tb/xab_tb_arith.sv",
-      "build/b0/tb/xab_tile_tb.sv"
+      "build/c0/bench/tb/xab_tb_arith.sv",
+      "build/c0/bench/tb/xab_tile_tb.sv"
     ],
     "inc": [
-      "build/b0/tb"
+      "build/c0/bench/tb"
     ],
     "data": [
       "tests/cases"

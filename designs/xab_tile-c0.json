@@ -51,11 +51,11 @@
   "bench": {
     "top": "xab_tile_tb",
     "files": [
-      "build/b0/tb/xab_tb_arith.sv",
-      "build/b0/tb/xab_tile_tb.sv"
+      "build/c0/bench/tb/xab_tb_arith.sv",
+      "build/c0/bench/tb/xab_tile_tb.sv"
     ],
     "inc": [
-      "build/b0/tb"
+      "build/c0/bench/tb"
     ],
     "data": [
       "tests/cases"

@@ -33,6 +33,8 @@ step early-compact make -s ci-compact
 step flow-1ghz-slice make -s ci-slice-1ghz
 step early-1ghz-tile make -s ci-tile-1ghz
 step early-b0 make -s ci-b0
+step bench-c0 make -s bench-c0
+step early-c0 make -s ci-c0
 
 if ((failed > 0)); then
   echo "failed steps: ${failures[*]}"

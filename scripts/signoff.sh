@@ -83,6 +83,10 @@ layout_lane() {
   step build-b0-1ghz-slice make -s slice-1ghz-b0 slice-1ghz-b0-views slice-1ghz-b0-synth slice-1ghz-b0-checks
   step build-b0-1ghz-tile make -s tile-1ghz-b0 tile-1ghz-b0-synth tile-1ghz-b0-checks
 
+  # Revision C0 of the compact tile, in its own builds, and the copy of the bench it runs
+  step build-c0-slice make -s c0-bench slice-c0-final slice-c0-views
+  step build-c0-tile make -s tile-c0-final
+
   # Own checks of what the sign-off command does not measure
   step own-checks make -s -k checks
   step own-checks-compact make -s -k checks-compact
@@ -92,6 +96,9 @@ layout_lane() {
   step four-state-1ghz make -s xcheck-1ghz
   step four-state-b0-1ghz make -s b0-four-state-1ghz
   step queue-proof make -s proof
+  step own-checks-c0 make -s -k checks-c0
+  step four-state-c0 make -s c0-four-state c0-four-state-fault
+  step queue-proof-c0 make -s proof-c0
 
   # Flat timing of each respin's top over its slices, once the layouts that it reads have passed
   step_after flat-b0 "build-b0-slice build-b0-tile" make -s check-flat-b0
@@ -107,6 +114,7 @@ layout_lane() {
   step equiv-b0-compact make -s compact-b0-equiv compact-b0-equiv-fault
   step equiv-1ghz make -s slice-1ghz-equiv tile-1ghz-equiv
   step equiv-b0-1ghz make -s slice-1ghz-b0-equiv slice-1ghz-b0-equiv-fault tile-1ghz-b0-equiv tile-1ghz-b0-equiv-fault
+  step equiv-c0 make -s slice-c0-equiv slice-c0-equiv-fault tile-c0-equiv tile-c0-equiv-fault
 
   # Hold buffers by cause of the 1.0, compact and grade tiles
   step hold-tile make -s tile-hold compact-hold hold-groups-fault
@@ -125,11 +133,14 @@ signoff_lane() {
   step_after signoff-1ghz-tile build-1ghz-tile signoff_run xab_tile-1ghz
   step_after signoff-1ghz-slice-b0 "build-b0-1ghz-slice b0-bench" signoff_run xab_slice-1ghz-b0
   step_after signoff-1ghz-tile-b0 "build-b0-1ghz-tile b0-bench" signoff_run xab_tile-1ghz-b0
+  step_after signoff-c0-slice build-c0-slice signoff_run xab_slice-c0
+  step_after signoff-c0-tile "build-c0-tile signoff-c0-slice" signoff_run xab_tile-c0
 
   # Power split of each tile, from its sign-off run
   step_after power-tile "signoff-tile signoff-compact" make -s tile-power compact-power power-split-fault
   step_after power-1ghz signoff-1ghz-tile make -s tile-1ghz-power
   step_after power-b0 "signoff-compact-b0 signoff-1ghz-tile-b0" make -s compact-b0-power tile-1ghz-b0-power
+  step_after power-c0 signoff-c0-tile make -s tile-c0-power
 }
 
 layout_lane > "$steps/layout.log" 2>&1 &

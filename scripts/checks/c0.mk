@@ -83,6 +83,25 @@ check-flat-c0:
 	done; \
 	exit $$status
 
+# Bench of C0: the locked bench with B0's own runs, copied beside C0's builds for its design files
+C0_BENCH := build/c0/bench
+
+.PHONY: c0-bench bench-c0 ci-c0
+
+c0-bench:
+	rm -rf $(C0_BENCH)
+	mkdir -p $(C0_BENCH)
+	cp -r tb $(C0_BENCH)/tb
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(C0_BENCH) < eco/tb/b0_bench.patch
+
+# Bench runs of C0 on the tile, whose slice configuration runs the same twelve; the mutants and
+# coverage of C0 run in make signoff
+bench-c0: c0-bench
+	$(SIGNOFF) run signoff/xab_tile-c0.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/function-xab_tile-c0
+
+# Early sign-off of C0 in CI: the placed slice with its own checks, the tile on its synthesized netlist
+ci-c0: c0-bench ci-slice-c0 ci-tile-c0
+
 # Power split of the C0 tile, with the C0 slice
 tile-c0-power:
 	$(PYTHON) scripts/power_split.py build/signoff/xab_tile-c0 build/signoff/xab_slice-c0/report.json
