@@ -116,7 +116,7 @@ target                      respin
 ``b0-four-state-1ghz``      the same at 1.000 ns
 ==========================  ====================================================
 
-The flat timing of each respin runs ``flat_timing.tcl`` on its top with the
+The flat timing of each respin (``scripts/checks/b0_flat.mk``) runs ``flat_timing.tcl`` on its top with the
 final netlist and SPEF of the B0 slice that it places, and with its A0's
 constraints and pass rule. The logs go to ``b0/xab_tile``,
 ``b0/xab_tile_compact`` and ``b0/xab_tile_1ghz`` in ``CHECKS_BUILD``. Set
@@ -136,6 +136,17 @@ layout checks of its final views:
 =========================  ====================================================
 target                     what it runs
 =========================  ====================================================
+``checks-c0``              utilization, SLVT share, spares and scheduler paths
+                           of the C0 slice, channels, SLVT share, spares and
+                           feed points (C0's and the compact tile's) of the C0
+                           tile, scan shift through all 24 chains, and flat
+                           timing in both modes at SS and FF
+``slice-c0-equiv-fault``,  the equivalence proof of each level on a netlist
+``tile-c0-equiv-fault``    whose gate enable driver of ``u_bank0_gate`` or
+                           ``u_kvbuf.u_k0_gate`` has the opposite function
+                           (``tests/faults/swap_driver.py``), which must fail
+``bench-c0``, ``ci-c0``    C0's bench runs on the tile, and its early sign-off
+                           on the placed slice and the synthesized tile, in CI
 ``c0-four-state``          four-state and random-start reset runs of the C0
                            RTL at 1.176 ns with the B0 testbench, and the check
                            that the 40 gated SRAM clocks are 0 or 1 at every
@@ -165,6 +176,11 @@ judged 4,102 edges, ``c0-four-state-fault`` failed the bad table with ``FAIL:
 gated clocks: 1 unknown after reset, 0 never open``, ``proof-c0`` passed in
 8 min 42 s and ``model-c0`` in 1 min 52 s (*Verification of the tile*,
 section Revision C0).
+
+C0's scheduler has change 1 in its RTL, so ``check-slice-c0-scheduler`` only
+asks the decision paths to close (target 0 ps) and reports their slack. The
+scan tracer follows up to 128 buffers and inverters between two chain
+members, since the head of C0's chain 21 sits behind 39 repair buffers.
 
 What each check measures
 ------------------------

@@ -436,6 +436,48 @@ whole sign-off runs of slice-1g-r8 and tile-1g-r17. Every row rests on the
 typical-only SRAM views and is an estimate. Plan your supply for the grade's
 figure where both parts are used.
 
+Revision C0
+-----------
+
+C0 is a full-layer revision of the compact tile at 850 MHz and a drop-in for
+it: outline, pins, feed points, modes and the slice outline are the compact
+tile's, and the ports behave as in B0, with STATUS bit 10 (PAD_DROP) and the
+pass-over rule of change 1. Every SRAM's clock is gated in the cycles in
+which it is not accessed (*Revision C0* in the specification). Its views are
+built by ``make handoff-c0`` into ``build/handoff/C0/`` and read back like
+the others (12 of 12 checks). Its sign-off configurations are
+``signoff/xab_slice-c0.toml`` and ``signoff/xab_tile-c0.toml``.
+
+The tile's worst setup slack is +70.7 ps at SS and its worst hold slack
++12.8 ps at FF (sign-off of run c0-tile-r5), and every port budget is met.
+The static drop is 1.37% (VSS) and 1.28% (VDD) at the top and 0.44% and
+0.39% in the slice.
+
+Power at the sustained workload, as the sign-off report gives it with the
+split of ``make compact-power``, ``make compact-b0-power`` and ``make
+tile-c0-power``:
+
+=================================================  ==========  ==========  ==========
+part                                               compact A0  compact B0  C0
+=================================================  ==========  ==========  ==========
+SRAMs of the K/V buffer                            39.34 mW    39.34 mW    27.66 mW
+SRAMs of the slices (32 banks)                     125.89 mW   125.89 mW   90.43 mW
+clock tree, top                                    2.26 mW     2.26 mW     2.33 mW
+clock trees, slices                                5.94 mW     5.94 mW     5.77 mW
+registers and logic, top, without hold buffers     10.00 mW    10.01 mW    10.02 mW
+registers and logic, slices                        26.01 mW    26.06 mW    24.85 mW
+hold buffers, top                                  0.92 mW     0.92 mW     0.40 mW
+tile                                               210.37 mW   210.43 mW   161.46 mW
+=================================================  ==========  ==========  ==========
+
+The compact figures come from the 1.3 release run, C0's from the whole
+sign-off runs of c0-slice-r3 and c0-tile-r5. The SRAM rows rest on the
+clock-pin energy of the typical-only SRAM views, which charge every clock
+edge whether the SRAM is selected or not, so they are estimates. Your own
+SRAMs gain less from the gates if their clock pins draw little while they
+are deselected. Plan the supply for the compact tile's figure if you may
+place either revision.
+
 Scan and test mode
 ------------------
 

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds revision C0 of the compact tile, a full-layer revision at
+850 MHz and a drop-in for the compact tile. C0 is B0's function with both
+changes written into its RTL (``rtl_c0/``, the changed files whole beside
+the unchanged ones of ``rtl/``), and it gates the clock of every SRAM in the
+cycles in which the SRAM is not accessed. The specification derives the
+gates (*Revision C0*), and a review found one fault (D1 in
+``doc/design_review.rst``) before the RTL was written. The ten configurations
+of release 1.3 are unchanged.
+
+===================  ==========================  =====================================================
+layout               configuration               run
+===================  ==========================  =====================================================
+C0 slice             ``xab_slice-c0``            c0-slice-r3, SIGNOFF PASS, 28 checks
+C0 tile              ``xab_tile-c0``             c0-tile-r5, SIGNOFF PASS, 29 checks, goals die area
+                                                 73,657 um2 and power 161.46 mW
+===================  ==========================  =====================================================
+
+The gates bring the tile from 210.43 mW (compact B0) to 161.46 mW at the
+sustained workload, against the goal of at most 190 mW and the derived
+163.3 mW (``runs/c0-runs.rst``). The tile keeps +70.7 ps of setup and
++12.8 ps of hold, flat timing passes in both modes at SS and FF, and the
+scheduler's decision paths keep +210.2 ps with change 1 in the RTL.
+
+Known limits of C0:
+
+- Every SRAM figure rests on the typical-only fakeram views, which charge
+  every clock edge whether the SRAM is selected or not, so the saving is an
+  estimate. A memory whose clock pin draws little while it is deselected
+  gains less.
+- The lane-pair count follows ``xab_pkg::ADDER_LANES``, and an elaboration
+  check stops synthesis and the simulator at any count but 8. The sign-off's
+  bench build only warns at that check, and with 4 lanes its runs fail on
+  wrong sums instead. In A0 and B0 the constant only labels the bench's
+  ``adder_lanes`` figure, since their lane generate is fixed at four pairs.
+- Each K/V half's enable is the half of the read itself, through the read
+  address increment, not the registered variant that the derivation
+  preferred. It keeps +236 ps at SS.
+- Hold keeps +11.3 ps in the slice and +12.8 ps at the top, under the 15 ps
+  that the repair aims at on the flow's estimate.
+- The chain reorder picks chain heads by clock leaf, so the head of top chain
+  21 sits behind 39 repair buffers from ``scan_in[21]``.
+- The slice takes each bank gate's tap from the gate's placed spot, the tile
+  each K/V gate's from its SRAM pin. Both pass, but only the tile's rule is
+  the other layouts'.
+- Change 1 bounds the passes over the oldest beat to three, not its wait as
+  the oldest, which stays at seven cycles in the pipeline model
+  (``runs/c0-verify-r1.rst``).
+- C0's mutants and coverage run in ``make signoff`` only. CI runs C0's bench
+  on the tile and its early sign-off.
+
 Release 1.3
 -----------
 

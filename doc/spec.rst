@@ -1902,8 +1902,7 @@ inputs from the selects, as the bank command registers do.
 The decision paths of C0 should therefore keep about +115 to +160 ps at SS.
 They must stay positive with the 35 ps uncertainty, and a figure under
 +100 ps shows that change 1 costs more than one gate and that this
-derivation is wrong. The figure measured on C0's layout is added here once
-it is routed.
+derivation is wrong. C0's layout keeps +210.2 ps (`Results of C0`_).
 
 Logic and trees
 ~~~~~~~~~~~~~~~
@@ -1949,3 +1948,41 @@ Every power figure above rests on the typical-only fakeram views and the
 Liberty energies of the gates, and every delay on Liberty tables at the
 slews and loads of the 1.0 slice and the compact tile, not on C0's layout.
 All are estimates.
+
+Results of C0
+~~~~~~~~~~~~~
+
+Runs c0-slice-r3 and c0-tile-r5 (``runs/c0-runs.rst``) are C0's layouts. Both
+levels give SIGNOFF PASS. The derivation held except in two places. The gate
+must stand beside the SRAM pin, not where placement puts it by its enable, and
+each K/V gate must take its tap from its SRAM's pin, as the other tiles take
+the SRAM's own clock.
+
+==========================================  =====================  =====================
+figure                                      derived                C0 layout
+==========================================  =====================  =====================
+bank gate tap                               three levels above     three levels above
+                                            the leaf               the leaf
+bank gate and buffer, SS                    93 to 102 ps           80 to 95 ps
+bank reads into the adders, SS              about +56 ps           +23.7 ps on the flow's
+                                                                   parasitics; the
+                                                                   sign-off's worst
+                                                                   slice path, +31.6 ps,
+                                                                   is in the lanes
+bank gate enables, SS                       about +0.8 ns          +189.6 to +467.3 ps
+K/V gate enables, SS                        about +0.65 ns         +236.0 to +276.7 ps
+scheduler decision paths, SS                +115 to +160 ps        +210.2 ps
+``scan_en`` slew at the new gates           within 320 ps          within 320 ps
+                                                                   (``electrical``)
+K/V buffer SRAMs                            27.68 mW               27.66 mW
+slice banks                                 90.58 mW               90.43 mW
+tile power                                  163.3 mW               161.46 mW
+==========================================  =====================  =====================
+
+The RTL takes each K/V half's enable from the half of the read itself,
+through the read address increment (``issue`` and ``issue_beat[8]``), which is
+the exact variant that this section weighed and did not prefer for its
+timing. It keeps over +236 ps on C0's layout. The slice's power is 30.26 mW
+against 39.46 mW for the 1.0 slice, and the tile's drop is 1.37% (VSS) and
+1.28% (VDD) of the 2% it may take. Every power figure still rests on the
+typical-only fakeram views and is an estimate.

@@ -88,3 +88,10 @@ b0-1g-tile-r2,eco,63.6,0,12.5,not recorded,0,5618.6
 release-r8-tile-compact-b0,eco,37.9,0,15.3,not recorded,0,5843
 release-r8-slice-1ghz-b0,eco,61.4,0,14.4,not recorded,0,3393.4
 release-r8-tile-1ghz-b0,eco,63.6,0,12.5,not recorded,0,5618.6
+c0-slice-r1,final,8.9,0,11.4,not recorded,0,not measured
+c0-slice-r2,final,28.1,0,11.5,not recorded,0,not measured
+c0-slice-r3,final,31.6,0,11.3,not recorded,0,3326.2
+c0-tile-r1,final,15.8,0,-14.1,not recorded,0,not measured
+c0-tile-r2,final,16.3,0,15.1,not recorded,0,not measured
+c0-tile-r4,eco,84.9,0,12.2,not recorded,0,5326.7
+c0-tile-r5,eco,70.7,0,12.8,not recorded,0,5309.7

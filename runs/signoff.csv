@@ -59,6 +59,21 @@ xab_slice-b0,setup_slack_ns,0.027875
 xab_slice-b0,synth_cells,15640
 xab_slice-b0,timed_endpoints,21390
 xab_slice-b0,wire_length_um,199044
+xab_slice-c0,bench_adder_lanes,8
+xab_slice-c0,bench_conflict_free_block_cycles,512
+xab_slice-c0,bench_sustained_block_cycles,517
+xab_slice-c0,cell_area_um2,3326.22
+xab_slice-c0,core_area_um2,5968.24
+xab_slice-c0,die_area_um2,12102.5
+xab_slice-c0,excepted_endpoints,0
+xab_slice-c0,exceptions,5
+xab_slice-c0,hold_slack_ns,0.011322
+xab_slice-c0,period_ns,1.176
+xab_slice-c0,power_mw,30.2637
+xab_slice-c0,setup_slack_ns,0.031558
+xab_slice-c0,synth_cells,15778
+xab_slice-c0,timed_endpoints,21406
+xab_slice-c0,wire_length_um,202194
 xab_tile,bench_adder_lanes,8
 xab_tile,bench_conflict_free_block_cycles,512
 xab_tile,bench_sustained_block_cycles,516
@@ -131,6 +146,24 @@ xab_tile-b0,sustained_cycles_at_8_lanes,517
 xab_tile-b0,synth_cells,16086
 xab_tile-b0,timed_endpoints,39576
 xab_tile-b0,wire_length_um,315535
+xab_tile-c0,bench_adder_lanes,8
+xab_tile-c0,bench_conflict_free_block_cycles,512
+xab_tile-c0,bench_sustained_block_cycles,517
+xab_tile-c0,cell_area_um2,5309.72
+xab_tile-c0,conflict_free_cycles_at_8_lanes,512
+xab_tile-c0,core_area_um2,72321.6
+xab_tile-c0,die_area_um2,73656.9
+xab_tile-c0,excepted_endpoints,540
+xab_tile-c0,exceptions,18
+xab_tile-c0,hold_slack_ns,0.012829
+xab_tile-c0,max_delays_ns,13.176
+xab_tile-c0,period_ns,1.176
+xab_tile-c0,power_mw,161.464
+xab_tile-c0,setup_slack_ns,0.070696
+xab_tile-c0,sustained_cycles_at_8_lanes,517
+xab_tile-c0,synth_cells,16209
+xab_tile-c0,timed_endpoints,39592
+xab_tile-c0,wire_length_um,328715
 xab_tile-compact,bench_adder_lanes,8
 xab_tile-compact,bench_conflict_free_block_cycles,512
 xab_tile-compact,bench_sustained_block_cycles,516
