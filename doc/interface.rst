@@ -148,13 +148,13 @@ bits   field          meaning
 2      CORE_RESET     ``rst_core_n`` is asserted, seen through two fabric stages
 8      DONE           sticky, W1C: a drain has ended
 9      CMD_ERROR      sticky, W1C: START while a run was in progress, set as that START completes
-10     PAD_DROP       sticky, W1C: a padded row was dropped at ingress (B0 only, reads 0 in A0)
+10     PAD_DROP       sticky, W1C: a padded row was dropped at ingress (B0 and C0, reads 0 in A0)
 =====  =============  =====================================================
 
 A write of 1 to a sticky bit clears it, unless the event sets it in the same
 fabric cycle: the set wins.
 
-In B0, every beat taken with at least one row at or past ENC_ROWS sets
+In B0 and C0, every beat taken with at least one row at or past ENC_ROWS sets
 PAD_DROP, at most 8 core cycles plus 8 fabric cycles after its handshake, and
 so always before the DONE of its run. A beat counts once however many of its
 rows are padding.
