@@ -14,6 +14,16 @@ elif [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   record=(--release)
 fi
 
+# Refuse to start without room for the whole run. The run of all twelve configurations leaves
+# some 31 GB in its build folder, and a full disk ends a sign-off run half way.
+need_gb=${SIGNOFF_DISK_GB:-35}
+mkdir -p build
+free_gb=$(df -P -B1G build/ | awk 'NR == 2 {print $4}')
+if [ -z "$free_gb" ] || [ "$free_gb" -lt "$need_gb" ]; then
+  echo "FAIL: ${free_gb:-unknown} GB free for build/, the run needs ${need_gb} GB (SIGNOFF_DISK_GB)"
+  exit 1
+fi
+
 steps=build/signoff-steps
 rm -rf "$steps"
 mkdir -p "$steps"
