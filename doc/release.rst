@@ -21,6 +21,18 @@ C0 tile              ``xab_tile-c0``             c0-tile-r5, SIGNOFF PASS, 29 ch
                                                  73,657 um2 and power 161.46 mW
 ===================  ==========================  =====================================================
 
+**Release 1.4 is not declared.** Its release run on a clean checkout of
+commit 74a033f (``runs/release-r9-signoff.rst``) rebuilt all twelve layouts,
+the ten of release 1.3 to the same DEFs as the 1.3 release run and C0 to
+those of its runs of record, gave SIGNOFF PASS with the release bars on the
+ten configurations of release 1.3 and passed 48 of its 54 steps. The disk of
+the machine filled during the sign-off of ``xab_slice-c0``, and that step,
+the C0 tile's sign-off and the four power splits failed. Run again in the
+same checkout once the disk had room, both C0 sign-offs passed with the
+release bars and every power split passed, but that does not make one run. A
+new release run of record is needed to declare 1.4, and ``make signoff`` now
+refuses to start without 35 GB free for its build folder.
+
 The gates bring the tile from 210.43 mW (compact B0) to 161.46 mW at the
 sustained workload, against the goal of at most 190 mW and the derived
 163.3 mW (``runs/c0-runs.rst``). The tile keeps +70.7 ps of setup and
