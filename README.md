@@ -67,7 +67,8 @@ in place and size, so its utilization, channels, SLVT share and spare groups
 are A0's. The B0 flat timing figures come from run b0-flat-r1 on the layouts
 of the 1.3 release run, and the records give the drop of the 1.0 slice and
 the B0 tile as one figure. The C0 figures come from runs c0-slice-r3 and
-c0-tile-r5 (`runs/c0-runs.rst`), C0's flat timing, utilization, SLVT share,
+c0-tile-r5 (`runs/c0-runs.rst`), whose layouts the 1.4 release run (commit
+74a033f) rebuilt to the same DEFs, C0's flat timing, utilization, SLVT share,
 spares and scheduler slack from `make checks-c0`. The sign-off reports its
 antenna check as not applicable at every level.
 
