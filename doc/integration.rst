@@ -112,11 +112,10 @@ views of record of the compact tile's B0 and of the grade's B0 were built by
 the 1.3 release run, commit d32580b, from its databases
 (``runs/release-r8-signoff.rst``), and all 24 read-back checks passed.
 The compact B0 folder holds the slice of 1.0 B0 that the compact tile places.
-C0's views were built by ``make handoff-c0`` in the checkout of the 1.4
-release run, commit 74a033f, from its databases, which equal runs
-c0-slice-r3 and c0-tile-r5 (``runs/release-r9-signoff.rst``), and all 12
-read-back checks passed. Release 1.4 is not declared, so these are the views
-of C0 as signed off, not of a release.
+C0's views of record were built by ``make handoff-c0`` in the checkout of
+the 1.4 release run, commit 1ba8e55, from its databases, which equal runs
+c0-slice-r3 and c0-tile-r5 (``runs/release-r10-signoff.rst``), and all 12
+read-back checks passed.
 
 ==========  ==============  =====================  ========  ==================================
 revision    level           database               commit    run
@@ -133,8 +132,8 @@ compact-B0  ``xab_slice``   slice ECO (1.0 B0)     d32580b   1.3 release run, ``
 compact-B0  ``xab_tile``    compact tile ECO       d32580b   1.3 release run, ``make handoff-compact-b0``
 1ghz-B0     ``xab_slice``   1 GHz slice ECO        d32580b   1.3 release run, ``make handoff-1ghz-b0``
 1ghz-B0     ``xab_tile``    1 GHz tile ECO         d32580b   1.3 release run, ``make handoff-1ghz-b0``
-C0          ``xab_slice``   final C0 slice         74a033f   1.4 release run, ``make handoff-c0``
-C0          ``xab_tile``    final C0 tile          74a033f   1.4 release run, ``make handoff-c0``
+C0          ``xab_slice``   final C0 slice         1ba8e55   1.4 release run, ``make handoff-c0``
+C0          ``xab_tile``    final C0 tile          1ba8e55   1.4 release run, ``make handoff-c0``
 ==========  ==============  =====================  ========  ==================================
 
 The A0 layouts of the release run equal those of the A0 run of record

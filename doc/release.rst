@@ -21,17 +21,23 @@ C0 tile              ``xab_tile-c0``             c0-tile-r5, SIGNOFF PASS, 29 ch
                                                  73,657 um2 and power 161.46 mW
 ===================  ==========================  =====================================================
 
-**Release 1.4 is not declared.** Its release run on a clean checkout of
-commit 74a033f (``runs/release-r9-signoff.rst``) rebuilt all twelve layouts,
-the ten of release 1.3 to the same DEFs as the 1.3 release run and C0 to
-those of its runs of record, gave SIGNOFF PASS with the release bars on the
-ten configurations of release 1.3 and passed 48 of its 54 steps. The disk of
-the machine filled during the sign-off of ``xab_slice-c0``, and that step,
-the C0 tile's sign-off and the four power splits failed. Run again in the
-same checkout once the disk had room, both C0 sign-offs passed with the
-release bars and every power split passed, but that does not make one run. A
-new release run of record is needed to declare 1.4, and ``make signoff`` now
-refuses to start without 35 GB free for its build folder.
+**Release 1.4 is commit 1ba8e55.** One ``make signoff SIGNOFF_RELEASE=1``
+from a clean checkout of that commit with an empty build folder built all
+twelve configurations and gave SIGNOFF PASS with the release bars on every one
+of them (the ten of release 1.3 with the same check counts as in its release
+run, ``xab_slice-c0`` 29 checks, ``xab_tile-c0`` 30), each figure within 2% of
+``runs/signoff.csv``. It passed all 54 of its steps, with ``signoff/pending``
+empty, in 158 minutes on 15 cores (``runs/release-r10-signoff.rst``). The ten
+layouts of release 1.3 rebuilt to the same DEFs as in the 1.3 release run,
+and C0's to those of runs c0-slice-r3 and c0-tile-r5. ``make model`` and
+``make model-c0`` passed on the same commit, and C0's views of record come
+from ``make handoff-c0`` in that checkout (``doc/integration.rst``). The
+commits after it change only documents and run records.
+
+An earlier release run, of commit 74a033f, stopped short because the disk of
+the machine filled during the C0 sign-offs (``runs/release-r9-signoff.rst``).
+Since then ``make signoff`` refuses to start without 35 GB free for its build
+folder.
 
 The gates bring the tile from 210.43 mW (compact B0) to 161.46 mW at the
 sustained workload, against the goal of at most 190 mW and the derived

@@ -97,3 +97,5 @@ c0-tile-r4,eco,84.9,0,12.2,not recorded,0,5326.7
 c0-tile-r5,eco,70.7,0,12.8,not recorded,0,5309.7
 release-r9-slice-c0,final,31.6,0,11.3,not recorded,0,3326.2
 release-r9-tile-c0,eco,70.7,0,12.8,not recorded,0,5309.7
+release-r10-slice-c0,final,31.6,0,11.3,not recorded,0,3326.2
+release-r10-tile-c0,eco,70.7,0,12.8,not recorded,0,5309.7
