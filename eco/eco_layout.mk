@@ -20,6 +20,7 @@ B0_TILE_WORK := $(B0_BUILD)/xab_tile
 B0_TILE_RESULTS := $(B0_TILE_WORK)/results/asap7/xab_tile/base
 B0_TILE_RTL = $(patsubst rtl/%,$(B0_RTL_DIR)/%,$(TILE_RTL))
 
+B0_TILE_LEFS = $(CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(B0_SLICE_VIEWS)/xab_slice.lef
 B0_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # The stock flow on each level's settings, in the respin's own work folder
@@ -31,8 +32,8 @@ B0_TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(B0_TILE_RESULTS)/a0_final.v \
 	SLICE_VIEWS=$(B0_SLICE_VIEWS) SLICE_GDS=$(B0_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
 
-.PHONY: slice-b0 slice-b0-synth slice-b0-views slice-b0-checks slice-b0-equiv tile-b0 tile-b0-synth \
-	tile-b0-equiv tile-b0-equiv-fault tile-b0-checks
+.PHONY: slice-b0 slice-b0-synth slice-b0-views slice-b0-checks slice-b0-spares slice-b0-equiv tile-b0 \
+	tile-b0-synth tile-b0-equiv tile-b0-equiv-fault tile-b0-checks tile-b0-spares
 
 # A level's respin: level, A0 results, B0 work folder, flow call. Copy A0's final files, find the
 # nets that the change joins, make the change and route it, then run the flow's final report and
@@ -64,6 +65,10 @@ b0_layout_checks = \
 	$(PYTHON) eco/spare_map.py $(2)/results/asap7/$(1)/base/a0_final.def $(2)/final/$(1).def \
 		--lef $(B0_LEFS) --change "$(3)" --roles $(2)/objects/asap7/$(1)/base/b0_roles.json \
 		--output $(2)/final/$(1)_spares.csv
+
+# Spares of a respin's layout: DEF, LEF files. Only the cells that no change uses count, and the
+# spare flops that a change uses need a group within reach like every other flop.
+b0_spares = $(PYTHON) scripts/checks/spares.py $(1) --lef $(2) --share 3 --reach 20 --free-only
 
 # Timing of the new sinks and paths: level, B0 work folder, SDC stem, then the settings for the
 # level's hardened blocks
@@ -111,6 +116,9 @@ slice-b0-checks:
 		--clocks clk_core --hold scan_en=1 scan_mode=1 rst_core_n=1 \
 		$(SCAN_MODELS) --build $(B0_SLICE_WORK)/scan
 
+slice-b0-spares:
+	$(call b0_spares,$(B0_SLICE_WORK)/final/xab_slice.def,$(SLICE_LEFS))
+
 # Top, with the respin's slice in all four places
 
 tile-b0:
@@ -150,3 +158,6 @@ tile-b0-checks:
 		--top xab_tile --chains 24 --clocks clk_core clk_fabric \
 		--hold scan_en=1 scan_mode=1 rst_core_n=1 rst_fabric_n=1 \
 		$(SCAN_MODELS) --build $(B0_TILE_WORK)/scan
+
+tile-b0-spares:
+	$(call b0_spares,$(B0_TILE_WORK)/final/xab_tile.def,$(B0_TILE_LEFS))

@@ -38,7 +38,7 @@ B0_COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(B0_COMPACT_RESULTS)/a0_final.v \
 	SLICE_VIEWS=$(B0_SLICE_VIEWS) SLICE_GDS=$(B0_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
 
-.PHONY: compact-b0 compact-b0-checks compact-b0-equiv compact-b0-equiv-fault
+.PHONY: compact-b0 compact-b0-checks compact-b0-spares compact-b0-equiv compact-b0-equiv-fault
 
 compact-b0:
 	@test -f $(B0_SLICE_VIEWS)/xab_slice_slow.lib -a -f $(B0_SLICE_WORK)/final/xab_slice.gds \
@@ -51,6 +51,9 @@ compact-b0-checks:
 		$(B0_SLICE_RESULTS)/6_final.v,CHECK_BLOCK_SPEF="xab_slice $(B0_SLICE_RESULTS)/6_final.spef")
 	$(call b0_scan,$(B0_COMPACT_WORK)/final/xab_tile.v $(B0_SLICE_RESULTS)/6_final.v,xab_tile,24,clk_core clk_fabric,\
 		$(TILE_SCAN_HOLD),$(B0_COMPACT_WORK)/scan)
+
+compact-b0-spares:
+	$(call b0_spares,$(B0_COMPACT_WORK)/final/xab_tile.def,$(B0_TILE_LEFS))
 
 # The compact top shares the tile's synthesis, so the proof takes the same stages
 compact-b0-equiv:
@@ -88,9 +91,9 @@ B0_1GHZ_TILE_FLOW = ECO_FAR_SIGNAL_UM=30 $(MAKE) --no-print-directory -f $(FLOW_
 	SYNTH_NETLIST_FILES=$(B0_1GHZ_TILE_RESULTS)/a0_final.v \
 	SLICE_VIEWS=$(B0_1GHZ_SLICE_VIEWS) SLICE_GDS=$(B0_1GHZ_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)
 
-.PHONY: slice-1ghz-b0 slice-1ghz-b0-views slice-1ghz-b0-synth slice-1ghz-b0-checks slice-1ghz-b0-equiv \
-	slice-1ghz-b0-equiv-fault tile-1ghz-b0 tile-1ghz-b0-synth tile-1ghz-b0-checks tile-1ghz-b0-equiv \
-	tile-1ghz-b0-equiv-fault b0-four-state-1ghz
+.PHONY: slice-1ghz-b0 slice-1ghz-b0-views slice-1ghz-b0-synth slice-1ghz-b0-checks slice-1ghz-b0-spares \
+	slice-1ghz-b0-equiv slice-1ghz-b0-equiv-fault tile-1ghz-b0 tile-1ghz-b0-synth tile-1ghz-b0-checks \
+	tile-1ghz-b0-spares tile-1ghz-b0-equiv tile-1ghz-b0-equiv-fault b0-four-state-1ghz
 
 # Slice
 
@@ -116,6 +119,9 @@ slice-1ghz-b0-checks:
 	$(call b0_timing_modes,xab_slice,$(B0_1GHZ_SLICE_WORK),$(SLICE_1GHZ_SDC),constraints/xab_slice_shift.sdc)
 	$(call b0_scan,$(B0_1GHZ_SLICE_WORK)/final/xab_slice.v,xab_slice,4,clk_core,\
 		scan_en=1 scan_mode=1 rst_core_n=1,$(B0_1GHZ_SLICE_WORK)/scan)
+
+slice-1ghz-b0-spares:
+	$(call b0_spares,$(B0_1GHZ_SLICE_WORK)/final/xab_slice.def,$(SLICE_LEFS))
 
 slice-1ghz-b0-equiv:
 	$(SLICE_B0_EQUIV) $(B0_1GHZ_SLICE_WORK)/equiv $(B0_1GHZ_SLICE_WORK)/final/xab_slice.v \
@@ -149,6 +155,10 @@ tile-1ghz-b0-checks:
 		$(B0_1GHZ_SLICE_RESULTS)/6_final.v,CHECK_BLOCK_SPEF="xab_slice $(B0_1GHZ_SLICE_RESULTS)/6_final.spef")
 	$(call b0_scan,$(B0_1GHZ_TILE_WORK)/final/xab_tile.v $(B0_1GHZ_SLICE_RESULTS)/6_final.v,xab_tile,24,\
 		clk_core clk_fabric,$(TILE_SCAN_HOLD),$(B0_1GHZ_TILE_WORK)/scan)
+
+tile-1ghz-b0-spares:
+	$(call b0_spares,$(B0_1GHZ_TILE_WORK)/final/xab_tile.def,\
+		$(CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram_256x128.lef $(B0_1GHZ_SLICE_VIEWS)/xab_slice.lef)
 
 # The grade's top holds SLVT cells, which the proof's libraries must include
 tile-1ghz-b0-equiv:

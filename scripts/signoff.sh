@@ -93,6 +93,13 @@ layout_lane() {
   step build-b0-1ghz-slice make -s slice-1ghz-b0 slice-1ghz-b0-views slice-1ghz-b0-synth slice-1ghz-b0-checks
   step build-b0-1ghz-tile make -s tile-1ghz-b0 tile-1ghz-b0-synth tile-1ghz-b0-checks
 
+  # Spares of every respin, counting only the cells that its change left unused
+  step_after spares-b0-slice build-b0-slice make -s slice-b0-spares
+  step_after spares-b0-tile build-b0-tile make -s tile-b0-spares
+  step_after spares-b0-compact build-b0-compact make -s compact-b0-spares
+  step_after spares-b0-1ghz-slice build-b0-1ghz-slice make -s slice-1ghz-b0-spares
+  step_after spares-b0-1ghz-tile build-b0-1ghz-tile make -s tile-1ghz-b0-spares
+
   # Revision C0 of the compact tile, in its own builds, and the copy of the bench it runs
   step build-c0-slice make -s c0-bench slice-c0-final slice-c0-views
   step build-c0-tile make -s tile-c0-final

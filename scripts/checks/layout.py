@@ -144,6 +144,62 @@ def read_def(path, masters, placed_only=False):
     return Layout(design, die, rows, components)
 
 
+def read_output_pins(paths):
+    """Output pins of every LEF macro, by master name."""
+    outputs = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"cannot read LEF {path}: {error}")
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            pins = re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", match.group(2), re.M | re.S)
+            outputs[match.group(1)] = {pin.group(1) for pin in pins
+                                       if re.search(r"DIRECTION\s+OUTPUT", pin.group(2))}
+    return outputs
+
+
+def read_nets(path):
+    """Connections of every net of a DEF: {net: [(instance, pin)]}, with ports as ("PIN", name)."""
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read DEF {path}: {error}")
+    nets = {}
+    in_nets = False
+    name = None
+    collecting = False
+    with handle:
+        for line in handle:
+            stripped = line.strip()
+            if not in_nets:
+                in_nets = stripped.startswith("NETS ")
+                continue
+            if stripped.startswith("END NETS"):
+                break
+
+            # Take the connections before the first option of a statement and skip its wiring
+            if name is None:
+                if not stripped.startswith("- "):
+                    fail(f"DEF {path}: unparsed net line {stripped[:80]}")
+                name = stripped.split()[1].replace("\\", "")
+                head = stripped[2 + len(stripped.split()[1]):]
+                collecting = True
+            elif collecting:
+                head += " " + stripped
+            option = re.search(r"(^|\s)\+(\s|$)|;", head) if collecting else None
+            if option:
+                collecting = False
+                nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in
+                              re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[:option.start()])]
+            if stripped.endswith(";"):
+                name = None
+    if not in_nets:
+        fail(f"DEF {path}: no NETS section")
+    print(f"read {len(nets)} nets from {path}")
+    return nets
+
+
 def cell_area(layout):
     """Standard-cell area: logic, buffers, tree, spares and taps, without fill or decap."""
     return sum(c.master.area for c in layout.components if not c.master.is_block and not c.master.is_physical)
