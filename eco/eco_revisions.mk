@@ -30,10 +30,12 @@ TILE_SCAN_HOLD := scan_en=1 scan_mode=1 rst_core_n=1 rst_fabric_n=1
 
 # Compact tile
 
-# Change 2 on the routed compact top, which takes the respin's slice of 1.0 in all four places
+# Change 2 on the routed compact top, which takes the respin's slice of 1.0 in all four places.
+# The nearest groups to the change hold the only spares at the west end of the north band, so
+# the change spends a group only while every flop keeps one with two free flops within 20 um.
 B0_COMPACT_WORK := $(B0_BUILD)/xab_tile_compact
 B0_COMPACT_RESULTS := $(B0_COMPACT_WORK)/results/asap7/xab_tile/base
-B0_COMPACT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+B0_COMPACT_FLOW = ECO_SPARE_REACH=20 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/xab_tile_compact/config.mk WORK_HOME=$(B0_COMPACT_WORK) NUM_CORES=4 \
 	SYNTH_NETLIST_FILES=$(B0_COMPACT_RESULTS)/a0_final.v \
 	SLICE_VIEWS=$(B0_SLICE_VIEWS) SLICE_GDS=$(B0_SLICE_WORK)/final/xab_slice.gds $(FLOW_TOOL)

@@ -98,11 +98,86 @@ proc spare_groups {} {
   return $groups
 }
 
+# Groups within a reach of each flop, spare flops included, measured from the centre of the
+# group's box as the spare check measures it
+proc reach_table {reach} {
+  set ::spent_groups {}
+  set ::reach_verdicts [dict create]
+  set boxes [dict create]
+  set flops {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+      set box [$inst getBBox]
+      if {[dict exists $boxes $group]} {
+        lassign [dict get $boxes $group] left bottom right top
+        dict set boxes $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+          [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+      } else {
+        dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[regexp {^(SDF|DFF|ASYNC_DFF)} $master]} {
+      lappend flops $inst
+    }
+  }
+  set ::reach_cover [dict create]
+  foreach flop $flops {
+    set place [centre $flop]
+    set near {}
+    dict for {group box} $boxes {
+      lassign $box left bottom right top
+      if {[distance $place [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]] <= $reach} {
+        lappend near $group
+      }
+    }
+    set own ""
+    regexp {^spare_([0-9]+)_} [$flop getName] -> own
+    dict set ::reach_cover [$flop getName] [list $own $near]
+  }
+  puts "ECO: [llength $flops] flops and [dict size $boxes] spare groups in the reach table"
+}
+
+# Whether a change may spend one more group: every flop outside the intact groups, those of the
+# spent groups included, keeps an intact group within the reach
+proc group_may_go {group} {
+  set spent [concat $::spent_groups [list $group]]
+  set key [lsort -integer $spent]
+  if {[dict exists $::reach_verdicts $key]} {
+    return [dict get $::reach_verdicts $key]
+  }
+  set verdict 1
+  dict for {flop cover} $::reach_cover {
+    lassign $cover own near
+    if {$own ne "" && $own ni $spent} {
+      continue
+    }
+    set kept 0
+    foreach candidate $near {
+      if {$candidate ni $spent} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
+      set verdict 0
+      break
+    }
+  }
+  dict set ::reach_verdicts $key $verdict
+  return $verdict
+}
+
 # Take a free spare of a cell type from the group nearest to a place that still has one, so that
-# a change fills the groups beside its logic before it reaches farther ones
+# a change fills the groups beside its logic before it reaches farther ones. Where ECO_SPARE_REACH
+# is set, a group that the change has not yet touched is taken only if every flop keeps a group
+# with two free flops within that many um, since its flops may serve the change too.
 proc take_spare {type place} {
   if {![info exists ::groups]} {
     set ::groups [spare_groups]
+    if {[info exists ::env(ECO_SPARE_REACH)]} {
+      reach_table [expr {round($::env(ECO_SPARE_REACH) * $::dbu)}]
+    }
   }
   set best ""
   foreach group $::groups {
@@ -114,14 +189,25 @@ proc take_spare {type place} {
     foreach inst $insts {
       if {[$inst getName] ni $::used_spares && [string match ${type}x* [[$inst getMaster] getName]] &&
           [spare_free $inst]} {
+        if {[info exists ::spent_groups] && $number ni $::spent_groups && ![group_may_go $number]} {
+          break
+        }
         set best $inst
+        set best_group $number
         set best_distance $gap
         break
       }
     }
   }
+  if {$best eq "" && [info exists ::spent_groups]} {
+    utl::error ECO 14 "No free spare $type is left in a group that the change may spend."
+  }
   if {$best eq ""} {
     utl::error ECO 3 "No free spare $type is left."
+  }
+  if {[info exists ::spent_groups] && $best_group ni $::spent_groups} {
+    lappend ::spent_groups $best_group
+    puts "ECO: group $best_group spent, every flop keeps an intact group within $::env(ECO_SPARE_REACH) um"
   }
   lappend ::used_spares [$best getName]
   $best setDoNotTouch 0
