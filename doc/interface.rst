@@ -41,7 +41,7 @@ Ingress (north edge), ``clk_core``
 port                     dir    use
 =======================  =====  ===============================================
 ``ing_valid``            in     beat valid
-``ing_ready``            out    beat accepted when high with ``ing_valid``
+``ing_ready``            out    beat accepted when high with ``ing_valid``, high only in the run phase and never with QBLOCKS = 0
 ``ing_data[1023:0]``     in     row 4j+q at ``[256q +: 256]``, element 8g+e at ``[32e +: 32]`` within, FP32
 ``ing_kind``             in     0 dK, 1 dV
 ``ing_row_block[3:0]``   in     j, rows 4j to 4j+3
@@ -122,7 +122,7 @@ offset   name        access  fields
 0x04     CTRL        WO      bit 0 START; reads 0
 0x08     CONFIG      RW      bits 6:0 ENC_ROWS (0 to 64), bits 31:16 QBLOCKS
 0x0C     STATUS      RO/W1C  see below
-0x10     STALLS      RO      core cycles of the current or last run (from START to the end of the drain) in which ``ing_valid`` was high and ``ing_ready`` low, saturating
+0x10     STALLS      RO      core cycles of the current or last run, from the first cycle of the load phase to the last cycle but one of the drain phase, in which ``ing_valid`` was high and ``ing_ready`` low, saturating
 0x14     BLOCKS      RO      query blocks absorbed (beats with ``ing_last`` taken) in the current or last run
 =======  ==========  ======  ===================================================
 
@@ -137,7 +137,9 @@ ignored. A CTRL write takes one wait state, and with START = 0 it then does
 nothing and ends with OKAY. START and the reads of STALLS and BLOCKS pass to
 the core domain and complete after its acknowledge. Each of these ends with an
 ERROR response and HRDATA 0 when the core domain is in reset, whether the reset
-comes before the access or while it waits.
+comes before the access or while it waits. At the rated clocks such a bridge
+access takes at most 13 wait states before an OKAY response and 14 before an
+ERROR response (the specification counts them).
 
 STATUS:
 
@@ -147,12 +149,23 @@ bits   field          meaning
 1:0    PHASE          load 00, run 01, drain 11, idle 10 (Gray coded)
 2      CORE_RESET     ``rst_core_n`` is asserted, seen through two fabric stages
 8      DONE           sticky, W1C: a drain has ended
-9      CMD_ERROR      sticky, W1C: START while a run was in progress, set as that START completes
+9      CMD_ERROR      sticky, W1C: START while a run was in progress, set as that START completes, so the next STATUS read shows it
 10     PAD_DROP       sticky, W1C: a padded row was dropped at ingress (B0 and C0, reads 0 in A0)
 =====  =============  =====================================================
 
-A write of 1 to a sticky bit clears it, unless the event sets it in the same
-fabric cycle: the set wins.
+Other bits read 0. A write of 1 to a sticky bit clears it, unless the event
+sets it in the same fabric cycle: the set wins.
+
+The core flips the DONE toggle at the core edge that ends the fifth cycle of
+the idle phase. DONE reads 1 from the STATUS read whose address phase ends at
+the third fabric edge after that core edge, or from the fourth if the
+synchronizer takes the toggle an edge late. The first read that shows DONE
+therefore ends at most three fabric cycles after the first read that shows
+PHASE idle.
+
+The first STATUS read after a START that starts a run shows load, or still
+idle if the PHASE synchronizer takes the change an edge later than the
+acknowledge synchronizer. Later reads show the phases of the new run.
 
 In B0 and C0, every beat taken with at least one row at or past ENC_ROWS sets
 PAD_DROP, at most 8 core cycles plus 8 fabric cycles after its handshake, and
@@ -172,7 +185,8 @@ Run
    with ``ing_last``. Broadcast passes follow each other as ``bc_ready``
    allows and do not wait for ingress. The final block must carry exactly
    512 beats, because the tile counts them and lowers ``ing_ready`` after the
-   512th until the next run. With QBLOCKS = 0 the run phase ends at once.
+   512th until the next run. With QBLOCKS = 0 the tile sends no pass and takes
+   no beat, and the run phase lasts five core cycles.
 4. Drain: after the last query block's ``ing_last`` beat has been added into
    the accumulators, the tile sends 512 drain beats and clears the
    accumulators.
@@ -201,5 +215,7 @@ CORE_RESET reads 0 before the clearing is over, and a START taken then waits in
 the load phase with ``kvl_tready`` low until it is. A core reset alone ends a
 run and loses the loaded K and V. PHASE then reads idle,
 while CONFIG and the sticky bits keep their values and no sticky bit is set. A
-fabric reset alone clears CONFIG and the sticky bits and leaves a run going to
-its end. The minimum length of each reset is given in the specification.
+core reset that asserts after the 512th drain beat has been taken and before
+the fifth cycle of the idle phase leaves DONE at 0. A fabric reset alone clears
+CONFIG and the sticky bits and leaves a run going to its end. The minimum
+length of each reset is given in the specification.

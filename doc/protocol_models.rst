@@ -96,7 +96,7 @@ property                                              checked as
 ===================================================== ===============================================================================
 no command lost                                       an OKAY only for a command the core carried out
 no command duplicated or run after its transfer ended the core carries out only an open command, once
-no hang of the AHB bus                                every transfer ends within 12 fabric cycles
+no hang of the AHB bus                                every transfer ends within 12 of the model's fabric cycles
 counter read ends with ERROR in core reset            the transfer ends when the fabric sees the core reset
 no false DONE                                         DONE is set only for a drain that ended
 no drain before the last partial is in                slice empty when the drain starts
@@ -108,16 +108,20 @@ deadlock freedom                                      from every state the tile 
 Decisions
 ~~~~~~~~~
 
-These had to be decided to write the model, and the RTL must follow them.
+These had to be decided to write the model. The RTL follows them, except
+where an item says that it differs.
 
 * The drain starts in the cycle after the tile sees all four conditions in
   its own registers: every broadcast pass sent, the last ``ing_last`` beat out
   of the quarter register, every slice credit back, and ``ctl_idle`` high from
   every slice. The credits alone are not enough, because the last credit
   comes back before the last write.
-* A START or counter read that arrives while the core is clearing waits for the
-  end of the clearing, with wait states on AHB. It does not get ERROR,
-  because the fabric sees only the reset, not the clearing.
+* The run model serves no START or counter read while the core is clearing,
+  so such an access waits for the end of the clearing with wait states on
+  AHB. It does not get ERROR, because the fabric sees only the reset, not the
+  clearing. The RTL differs and serves both at once. The START ends with OKAY
+  and its run waits in the load phase with ``kvl_tready`` low until the
+  clearing is over, and a counter read ends with its snapshot.
 * The fabric ends a waiting transfer with ERROR in the first cycle in which
   its copy of the core reset is asserted, and drops the request in the same
   cycle. Without this a START that the core carried out before the reset was
@@ -129,9 +133,11 @@ These had to be decided to write the model, and the RTL must follow them.
 * The DONE toggle in the core is cleared only by the fabric reset's copy, not
   by the core reset. Clearing it with the core reset gives a false DONE when
   the core reset comes after a DONE already seen by the fabric.
-* The core holds a drain-end event while its copy of the fabric reset is
-  asserted and sends it afterwards, so a drain that ends during a fabric reset
-  still sets DONE.
+* The run model holds a drain-end event while the core's copy of the fabric
+  reset is asserted and sends it afterwards, so in the model a drain that ends
+  during a fabric reset still sets DONE. The RTL differs. The fabric reset's
+  copy clears the core's DONE toggle, and the event is lost, as the
+  specification's section Status events says.
 * Each reset must stay asserted until its copy in the other domain has
   asserted. The specification's minimum reset lengths must cover two cycles
   of the slower clock plus the synchronizer, or a START can be lost or run

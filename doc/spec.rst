@@ -442,11 +442,9 @@ address phase ends. The first read that shows idle therefore ends its address
 phase at the fourth fabric edge after the core enters idle, three to four
 fabric periods later.
 
-STALLS counts the core cycles from START to the end of the drain in which
-``ing_valid`` is high and ``ing_ready`` low, saturating at 0xFFFFFFFF. It
-samples the port at the pin register, so it counts from the first cycle of the
-load phase to the last cycle but one of the drain phase. BLOCKS counts the
-beats with ``ing_last`` taken in the run.
+STALLS is counted from the port state held in the pin register and saturates
+at 0xFFFFFFFF. The port cycles that it covers are given in *Interface of the
+tile*. BLOCKS counts the beats with ``ing_last`` taken in the run.
 
 Bridge and AHB-Lite responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,6 +469,33 @@ acts on it once, and raises its acknowledge together with the reject bit and
 the counter snapshot. It drops the acknowledge when the request has fallen. A
 new bridge access waits until both levels are low again. A START that reaches
 the core in the first four cycles of the idle phase waits for the fifth.
+
+The longest access at the rated clocks is a START that follows another bridge
+access back to back and reaches the core in the first cycle of the idle phase.
+The table counts its fabric edges from the end of its address phase, first
+with every synchronizer taking a change at the first edge of its clock after
+the change, then with each taking it one edge later, as it may when the change
+arrives close to that edge.
+
+==========  ==========  ==========================================================
+first edge  edge later  event
+==========  ==========  ==========================================================
+-1          -1          previous access ends and its request falls
+before 1    before 2    core drops the acknowledge, 3 or 4 core periods later
+3           5           fabric sees the acknowledge low and raises the request
+before 8    before 10   core raises the acknowledge, 7 or 8 core periods after the
+                        request, 4 of them held in the idle phase
+9           12          fabric sees the acknowledge high
+10          13          HREADYOUT rises
+==========  ==========  ==========================================================
+
+The same count gives 5 wait states (7 with late edges) to an access with the
+bridge free, 7 (11) to one right behind another bridge access, and 8 (9) to a
+START held in the idle phase with the bridge free. RTL simulation takes every
+change at the first edge and so gives the first column. A core reset that
+asserts just after the core raises the acknowledge can clear it before the
+fabric takes it. The access then waits until the fabric sees the reset and
+ends with ERROR after at most 14 wait states.
 
 The fabric domain sees the core in reset through its own copy of the core
 reset, which STATUS.CORE_RESET shows. Every bridge access that is waiting when
@@ -507,15 +532,17 @@ reset neither sets DONE nor loses an event that has already crossed. CMD_ERROR
 needs no event of its own. The core returns the reject bit with the acknowledge
 of the START, and the register file sets CMD_ERROR in the cycle in which that
 START completes. A write of 1 to a sticky bit clears it, unless an event sets
-it in the same fabric cycle, and then the set wins. A DONE event that occurs
-while the fabric reset or its copy is asserted is lost.
+it in the same fabric cycle, and then the set wins.
 
 In B0, PAD_DROP (STATUS bit 10) crosses as a toggle event with an acknowledge
 (see `Metal-only respin B0`_) and follows the same rule. Its core-side flops
 are cleared only by the fabric reset's copy, and its fabric stages and sticky
 bit by the fabric reset. A core reset alone therefore neither sets nor clears
-PAD_DROP, and a drop that occurs while the fabric reset or its copy is asserted
-is lost. A write of 1 to bit 10 clears PAD_DROP like the other sticky bits.
+PAD_DROP. A write of 1 to bit 10 clears PAD_DROP like the other sticky bits.
+
+A fabric reset loses every DONE or PAD_DROP event that has not set its sticky
+bit when the reset asserts, including one whose toggle has already flipped,
+and every event that occurs while the reset or its copy is asserted.
 
 Throughput
 ----------
