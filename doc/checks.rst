@@ -97,7 +97,9 @@ Each respin has its own checks, made by the same scripts as those of 1.0 B0
 (``eco/eco_layout.mk``, ``eco/eco_revisions.mk``): every A0 cell kept in place
 and size, the GDS XOR below M1, the spare map, the timing of the new clock
 sinks and of every path through a used spare in both modes at SS and FF, and
-the scan shift through every chain.
+the scan shift through every chain. The spares of each respin are measured on
+its own layout by a target of their own, which ``make signoff`` runs as a step
+of its own, so that a miss there stops no other step.
 
 ==========================  ====================================================
 target                      respin
@@ -107,6 +109,11 @@ target                      respin
 ``compact-b0-checks``       compact tile, over the 1.0 B0 slice
 ``slice-1ghz-b0-checks``    1 GHz slice
 ``tile-1ghz-b0-checks``     1 GHz tile, over the 1 GHz B0 slice
+``slice-b0-spares``,        spares of each respin's layout, counting only the
+``tile-b0-spares``,         cells that its change left unused
+``compact-b0-spares``,
+``slice-1ghz-b0-spares``,
+``tile-1ghz-b0-spares``
 ``check-flat-b0``           flat timing of the 1.0 B0 tile, both modes at SS
                             and FF
 ``check-flat-compact-b0``   the same on the compact B0 tile
@@ -244,6 +251,14 @@ Spare groups are found by the names that the spare script gives them,
 * Beside the scheduler: at least two groups lie wholly inside the bounding box
   of the cells named ``u_sched.*``, grown by 20 um on every side.
 
+On a respin's layout (``--free-only``) a spare counts only while nothing reads
+its output and every input but the clock sits on a tie cell's net, since the
+respin keeps the names of the cells that it wires. A group counts while it
+keeps two free flops, and its centre is that of the box of its free cells and
+its tie cell. The share is the area of those cells, and every flop outside
+them needs such a group within 20 um, the spare flops that a change has used
+included. On an A0 layout this mode gives the A0 figures.
+
 Note that synthesis leaves the scheduler's gates without its instance name, so
 the box is that of its registers. The bank command registers stand beside
 their banks, so the box covers about 200 um of the slice height and most
@@ -370,6 +385,8 @@ flat timing            clock period cut by 80 ps (``tight_clock.py``)  setup -28
 flat timing, groups    tile clock cut by 60 ps, so that only the       setup -28.2 ps in func at SS, with
                        third of four path groups fails                 the asynchronous group first at +889.8
 scheduler paths        the same constraints                            86.6 ps against 120 ps
+spares on a respin     the compact B0 tile as change 2 was first       177 flops out of reach, farthest
+                       made, with groups 79, 87, 92 and 112 spent      33.0 um (``spare_92_flop0``)
 =====================  ==============================================  =======================================
 
 What is not run
@@ -380,4 +397,7 @@ fixture and the last flat timing row, which use a small tile DEF and the
 tile's final views. The tile's utilization is not a target and is not
 checked. The respins' flat timing targets were seen to fail on a 60 ps cut
 of the grade's clock and on a missing netlist (run b0-flat-r1), but
-``check-faults`` does not repeat this, since it needs the B0 layouts.
+``check-faults`` does not repeat this, since it needs the B0 layouts. For
+the same reason it does not repeat the respin spare check's failure, which
+was seen on the compact B0 tile that ``make compact-b0`` builds at commit
+78cdd4d (run b0-spares-r1).

@@ -107,11 +107,14 @@ every read-back check passed. The 1 GHz grade's views of record were built by
 ``make handoff-1ghz`` in the checkout of the 1.2 release run, commit a9c3a63,
 from its databases, whose layouts equal runs slice-1g-r8 and tile-1g-r17
 (``runs/release-r7-signoff.rst``), and all 12 read-back checks passed. The
-views of record of the compact tile's B0 and of the grade's B0 were built by
-``make handoff-compact-b0`` and ``make handoff-1ghz-b0`` in the checkout of
-the 1.3 release run, commit d32580b, from its databases
-(``runs/release-r8-signoff.rst``), and all 24 read-back checks passed.
-The compact B0 folder holds the slice of 1.0 B0 that the compact tile places.
+views of record of the grade's B0 were built by ``make handoff-1ghz-b0`` in
+the checkout of the 1.3 release run, commit d32580b, from its databases
+(``runs/release-r8-signoff.rst``), and all 12 read-back checks passed. The
+compact tile's B0 was laid out again after release 1.4 so that its spares
+keep their reach (run b0-compact-r2), and its views of record were built by
+``make handoff-compact-b0`` at commit 2a1d7cd from the databases of that run,
+with all 12 read-back checks passing. The compact B0 folder holds the slice
+of 1.0 B0 that the compact tile places.
 C0's views of record were built by ``make handoff-c0`` in the checkout of
 the 1.4 release run, commit 1ba8e55, from its databases, which equal runs
 c0-slice-r3 and c0-tile-r5 (``runs/release-r10-signoff.rst``), and all 12
@@ -128,8 +131,8 @@ compact     ``xab_slice``   final slice layout     6463741   1.1 release run, ``
 compact     ``xab_tile``    final compact layout   6463741   1.1 release run, ``make handoff-compact``
 1ghz        ``xab_slice``   final 1 GHz slice      a9c3a63   1.2 release run, ``make handoff-1ghz``
 1ghz        ``xab_tile``    final 1 GHz tile       a9c3a63   1.2 release run, ``make handoff-1ghz``
-compact-B0  ``xab_slice``   slice ECO (1.0 B0)     d32580b   1.3 release run, ``make handoff-compact-b0``
-compact-B0  ``xab_tile``    compact tile ECO       d32580b   1.3 release run, ``make handoff-compact-b0``
+compact-B0  ``xab_slice``   slice ECO (1.0 B0)     2a1d7cd   run b0-compact-r2, ``make handoff-compact-b0``
+compact-B0  ``xab_tile``    compact tile ECO       2a1d7cd   run b0-compact-r2, ``make handoff-compact-b0``
 1ghz-B0     ``xab_slice``   1 GHz slice ECO        d32580b   1.3 release run, ``make handoff-1ghz-b0``
 1ghz-B0     ``xab_tile``    1 GHz tile ECO         d32580b   1.3 release run, ``make handoff-1ghz-b0``
 C0          ``xab_slice``   final C0 slice         1ba8e55   1.4 release run, ``make handoff-c0``
@@ -473,11 +476,12 @@ clock trees, slices                                5.94 mW     5.94 mW     5.77 
 registers and logic, top, without hold buffers     10.00 mW    10.01 mW    10.02 mW
 registers and logic, slices                        26.01 mW    26.06 mW    24.85 mW
 hold buffers, top                                  0.92 mW     0.92 mW     0.40 mW
-tile                                               210.37 mW   210.43 mW   161.46 mW
+tile                                               210.37 mW   210.42 mW   161.46 mW
 =================================================  ==========  ==========  ==========
 
-The compact figures come from the 1.3 release run, C0's from the whole
-sign-off runs of c0-slice-r3 and c0-tile-r5. The SRAM rows rest on the
+The compact A0 figures come from the 1.3 release run, the compact B0's from
+the sign-off of run b0-compact-r2, and C0's from the whole sign-off runs of
+c0-slice-r3 and c0-tile-r5. The SRAM rows rest on the
 clock-pin energy of the typical-only SRAM views, which charge every clock
 edge whether the SRAM is selected or not, so they are estimates. Your own
 SRAMs gain less from the gates if their clock pins draw little while they

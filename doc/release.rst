@@ -1,6 +1,55 @@
 Releases
 ========
 
+After release 1.4
+-----------------
+
+The tree after release 1.4 is not a release. It measures the spares of every
+B0 on its own layout and lays out the compact tile's B0 again, and the other
+eleven layouts are those of 1.4.
+
+A spare that a change wires is no longer a spare, and a spare flop that it
+uses needs a group within reach like every other flop. The respin spare check
+(``make slice-b0-spares`` and the like, ``doc/checks.rst``) counts only the
+cells that the change left unused and only the groups that keep two free
+flops. ``make signoff`` runs it on each B0 as a step of its own. Measured on
+the B0 layouts:
+
+====================  ===========  ======  =============  ================
+B0 layout             groups used  share   farthest flop  run
+====================  ===========  ======  =============  ================
+1.0 slice             3            3.07%   14.1 um        b0-spares-r1
+1.0 tile              4            3.08%   15.1 um        b0-spares-r1
+compact tile          4            3.13%   17.9 um        b0-compact-r2
+1 GHz slice           3            3.20%   21.1 um        b0-spares-r1
+1 GHz tile            11           3.25%   17.9 um        b0-spares-r1
+====================  ===========  ======  =============  ================
+
+The compact tile's B0 places the 1.0 B0 slice, and the shares are of each
+level's cell area. In the compact B0 of 1.4, change 2 had spent the only
+groups at the west end of the north band (79, 87, 92 and 112) and left 177
+flops up to 33.0 um from an intact group. Its change now spends a group only
+while every flop keeps one within 20 um (``ECO_SPARE_REACH``), which takes
+group 1 by the register file in place of group 79. The new layout is a
+metal-only change of the same compact A0 database, with the GDS XOR below M1
+empty and equivalence proved, and it passes the sign-off with the same limits
+and [frozen] table (run b0-compact-r2, ``runs/b0-compact-r2.rst``): setup
++38.4 ps, hold +17.0 ps, drop 1.81% (VSS), 210.42 mW. The 1.4 layout is what
+``make compact-b0`` builds at commit 1ba8e55.
+
+**The 1 GHz B0 slice misses the spare reach.** Change 1 took both flops of
+groups 27 and 29 beside the bank command registers of bank 2, and six of those
+registers stand 20.2 to 21.1 um from the nearest group that keeps two free
+flops. The layout is kept as released, and the miss stands in
+``signoff/pending`` (``runs/b0-spares-r1.rst``).
+
+What was run on this tree: every B0 layout and the layouts they start from,
+rebuilt from an empty build folder (all but the compact B0 equal to their 1.4
+DEFs), the respin spare check on all five, the compact B0's checks,
+equivalence with its planted fault, flat timing and hand-off views, and the
+sign-off of the compact B0 and of the 1.0 B0 slice that it places. No whole
+``make signoff`` has run on this tree, and C0 was not rebuilt.
+
 Release 1.4
 -----------
 

@@ -1177,6 +1177,14 @@ a group holds one of each. The groups at the scheduler's centre stand about
 centre. Change 2 takes 26 gates and eight flops from four groups by the
 register file.
 
+A spare that a change wires is no longer a spare, and a spare flop that it
+uses needs a group within reach like every other flop. On each B0 layout the
+spares are therefore measured again, counting only the cells that the change
+left unused and only the groups that keep two free flops. The groups nearest
+to change 2 on the compact tile are the only ones at the west end of its
+north band, so there the change spends a group only while every flop keeps
+such a group within 20 um.
+
 The scheduler decision paths, from the window tags, the in-flight table and the
 busy state to the bank command registers, close with at least 120 ps of slack
 in A0, so that the gate of change 1 fits.
@@ -1264,7 +1272,12 @@ The compact tile places the slice of 1.0, so its B0 places the slice of
 they are unset. ``ECO_FLOP_ORDER`` sets the order in which the slice's
 change takes its flops from the nearest groups, and ``ECO_FAR_SIGNAL_UM``
 makes the top's change read an A0 signal through a spare buffer beside its
-nearest copy where that copy stands farther than the given distance.
+nearest copy where that copy stands farther than the given distance. The
+compact tile's respin sets ``ECO_SPARE_REACH`` to 20 um: before the change
+takes a cell from a group that it has not yet touched, it checks that every
+flop, the spare flops of the groups already spent included, keeps a group
+with two free flops within that distance, and otherwise passes the group
+over for the next nearest.
 
 1 GHz grade
 -----------

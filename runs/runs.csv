@@ -99,3 +99,4 @@ release-r9-slice-c0,final,31.6,0,11.3,not recorded,0,3326.2
 release-r9-tile-c0,eco,70.7,0,12.8,not recorded,0,5309.7
 release-r10-slice-c0,final,31.6,0,11.3,not recorded,0,3326.2
 release-r10-tile-c0,eco,70.7,0,12.8,not recorded,0,5309.7
+b0-compact-r2,eco,38.4,0,17.0,not recorded,0,5843

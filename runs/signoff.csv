@@ -191,12 +191,12 @@ xab_tile-compact-b0,core_area_um2,72321.6
 xab_tile-compact-b0,die_area_um2,73656.9
 xab_tile-compact-b0,excepted_endpoints,540
 xab_tile-compact-b0,exceptions,18
-xab_tile-compact-b0,hold_slack_ns,0.015306
+xab_tile-compact-b0,hold_slack_ns,0.017013
 xab_tile-compact-b0,max_delays_ns,13.176
 xab_tile-compact-b0,period_ns,1.176
 xab_tile-compact-b0,power_mw,210.425
-xab_tile-compact-b0,setup_slack_ns,0.037871
+xab_tile-compact-b0,setup_slack_ns,0.038376
 xab_tile-compact-b0,sustained_cycles_at_8_lanes,517
 xab_tile-compact-b0,synth_cells,16086
 xab_tile-compact-b0,timed_endpoints,39576
-xab_tile-compact-b0,wire_length_um,345762
+xab_tile-compact-b0,wire_length_um,345748
