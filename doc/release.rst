@@ -48,7 +48,9 @@ rebuilt from an empty build folder (all but the compact B0 equal to their 1.4
 DEFs), the respin spare check on all five, the compact B0's checks,
 equivalence with its planted fault, flat timing and hand-off views, and the
 sign-off of the compact B0 and of the 1.0 B0 slice that it places. No whole
-``make signoff`` has run on this tree, and C0 was not rebuilt.
+``make signoff`` has run on this tree, and C0 was not rebuilt. CI
+(``.ci/run`` with an empty HOME) passed on a clean clone of commit c4c5481,
+11 of 11 steps, in 32 minutes 54 seconds on this machine.
 
 Release 1.4
 -----------
